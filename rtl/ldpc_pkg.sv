@@ -49,4 +49,20 @@ package ldpc_pkg;
     endcase
   endfunction
 
+  // column unit
+  localparam int CU_LATENCY = 9;
+  localparam int K_MISSING = 2;
+
+  // field inverse, 0 maps to 0
+  function automatic logic [3:0] gf_inv(input logic [3:0] a);
+    logic [3:0] inverse;
+    inverse = '0;
+    for (int b = 1; b < 16; b++) begin
+      if (gf_mul(a, 4'(b)) == 4'd1) begin
+        inverse = 4'(b);
+      end
+    end
+    return inverse;
+  endfunction
+
 endpackage
