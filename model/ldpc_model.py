@@ -3,6 +3,10 @@ import argparse
 import os
 import sys
 
+# numpy work here is elementwise, so one thread is enough
+for _name in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(_name, "1")
+
 import numpy as np
 
 POLY = 0x13
@@ -167,6 +171,21 @@ def merge(copy, dev36, slot, syn, first_slot):
     return int(merge_batch([copy], [dev36], [slot], [syn], bool(first_slot))[0])
 
 
+def pack_copy(entries, beta=0):
+    entries = sorted(entries, key=lambda entry: (entry[0], entry[2], entry[1]))
+    entries += [(REL_MAX, 15, 31)] * (4 - len(entries))
+    packed = 0
+    for k, (rel, elem, slot) in enumerate(entries):
+        packed |= ((slot << 9) | (elem << 5) | rel) << (14 * k)
+    return packed | (beta << 56)
+
+
+def unpack_copy(copy):
+    rel, elem, slot, beta = _unpack_copy(np.array([copy], dtype=np.int64))
+    entries = [(int(r), int(e), int(s)) for r, e, s in zip(rel[0], elem[0], slot[0])]
+    return entries, int(beta[0])
+
+
 def extra_column(copy, slot, k_missing=K_MISSING):
     extra, _ = _extra(np.array([copy], dtype=np.int64), np.array([slot], dtype=np.int64), k_missing)
     return [int(v) for v in extra[0]]
@@ -233,6 +252,25 @@ class Code:
         products = MUL[self.parity_inverse(), target[None, :]]
         symbols[PAYLOAD_SYMBOLS:] = np.bitwise_xor.reduce(products, axis=1)
         return symbols
+
+
+def no_four_cycles(shift):
+    seen = set()
+    for column in range(BLOCK_COLUMNS):
+        difference = (shift[2 * column] - shift[2 * column + 1]) % OFFSETS
+        key = (rows_of(column), int(difference))
+        if key in seen:
+            return False
+        seen.add(key)
+    return True
+
+
+def random_table(rng):
+    while True:
+        shift = rng.integers(0, OFFSETS, CIRCULANTS)
+        coef = rng.integers(1, 16, CIRCULANTS)
+        if parity_invertible(coef) and no_four_cycles(shift):
+            return Code(shift, coef)
 
 
 def gf_inverse(matrix):
@@ -309,7 +347,7 @@ def status_fields(status):
 
 # channel: BPSK over AWGN, amplitude 1, quantized llr = clamp(round(LLR_SCALE * y), -4, 3)
 
-LLR_SCALE = 2.0
+LLR_SCALE = 4.0
 CODE_RATE = PAYLOAD_SYMBOLS / SYMBOLS
 
 
