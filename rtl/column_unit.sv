@@ -53,8 +53,8 @@ module column_unit
   assign out_tag = tag_pipe[CU_LATENCY-1];
 
   // U0: extra column and message offsets
-  logic [15:0][4:0] extra0;
-  logic [15:0][4:0] extra1;
+  logic [15:1][4:0] extra0;
+  logic [15:1][4:0] extra1;
   logic [15:0][4:0] intrinsic_rel;
   logic [3:0]       offset0;
   logic [3:0]       offset1;
@@ -81,9 +81,10 @@ module column_unit
 
   // the first iteration reads no copy or old decision, so both are forced to
   // zero here, which also keeps unknown values out of the message selects
-  logic [15:0][4:0] u1_extra0;
-  logic [15:0][4:0] u1_extra1;
-  logic [15:0][4:0] u1_intrinsic;
+  logic [15:1][4:0] u1_extra0;
+  logic [15:1][4:0] u1_extra1;
+  logic [4:0]       u1_intrinsic_zero;
+  logic [15:1][3:0] u1_intrinsic_rest;
   logic [3:0]       u1_offset0;
   logic [3:0]       u1_offset1;
   logic [3:0]       u1_h0;
@@ -94,27 +95,41 @@ module column_unit
     u1_extra1 <= first_iter ? '0 : extra1;
     u1_offset0 <= first_iter ? '0 : offset0;
     u1_offset1 <= first_iter ? '0 : offset1;
-    u1_intrinsic <= intrinsic_rel;
+    u1_intrinsic_zero <= intrinsic_rel[0];
+
+    // only x = 0 can reach 16, when all four LLRs are -4 and so d = 15
+    for (int x = 1; x < 16; x++) begin
+      u1_intrinsic_rest[x] <= intrinsic_rel[x][3:0];
+    end
+
     u1_h0 <= h0;
     u1_h1 <= h1;
   end
 
   // U1: messages to the variable domain and the variable update
+  logic [15:0][4:0] channel_rel;
   logic [15:0][4:0] message0;
   logic [15:0][4:0] message1;
   logic [15:0][4:0] app;
   logic [15:0][4:0] outgoing0;
   logic [15:0][4:0] outgoing1;
 
+  always_comb begin
+    channel_rel[0] = u1_intrinsic_zero;
+    for (int x = 1; x < 16; x++) begin
+      channel_rel[x] = {1'b0, u1_intrinsic_rest[x]};
+    end
+  end
+
   field_permute u_message0 (
-    .in_value  (u1_extra0),
+    .in_value  ({u1_extra0, 5'd0}),
     .coef      (u1_h0),
     .offset    (u1_offset0),
     .out_value (message0)
   );
 
   field_permute u_message1 (
-    .in_value  (u1_extra1),
+    .in_value  ({u1_extra1, 5'd0}),
     .coef      (u1_h1),
     .offset    (u1_offset1),
     .out_value (message1)
@@ -125,8 +140,8 @@ module column_unit
       logic [5:0] with0;
       logic [5:0] with1;
       logic [6:0] total;
-      with0 = 6'(u1_intrinsic[x]) + 6'(message0[x]);
-      with1 = 6'(u1_intrinsic[x]) + 6'(message1[x]);
+      with0 = 6'(channel_rel[x]) + 6'(message0[x]);
+      with1 = 6'(channel_rel[x]) + 6'(message1[x]);
       total = 7'(with0) + 7'(message1[x]);
       outgoing0[x] = (with1 > 6'(REL_MAX)) ? 5'(REL_MAX) : with1[4:0];
       outgoing1[x] = (with0 > 6'(REL_MAX)) ? 5'(REL_MAX) : with0[4:0];

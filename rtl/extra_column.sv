@@ -3,7 +3,7 @@ module extra_column
 (
   input  logic [COPY_W-1:0] copy,
   input  logic [4:0]        slot,
-  output logic [15:0][4:0]  extra
+  output logic [15:1][4:0]  extra
 );
 
   logic [3:0][4:0] rel;
@@ -46,7 +46,6 @@ module extra_column
   // entries are sorted by rel, so a candidate from entry k is worth rel[k] and
   // the lowest entry with a hit gives the minimum
   always_comb begin
-    extra[0] = '0;
     for (int y = 1; y < 16; y++) begin
       if (hit[0][y]) begin
         extra[y] = rel[0];
