@@ -1,0 +1,690 @@
+==========================
+ldpc_decoder specification
+==========================
+
+Design
+======
+
+ldpc_decoder is a soft-decision decoder for one quasi-cyclic non-binary LDPC code over
+GF(16), built as a flat ASAP7 hard macro for a 1.06 GHz core clock. A codeword has 2,304
+symbols and carries 1 KB of payload. Decoding is column-layered trellis min-max. Two
+column units each take one symbol column per cycle, form its two messages from the
+summaries of its checks, update the symbol and hand its four smallest deviations back to
+the check banks, which merge them into the running summaries. An iteration therefore
+takes 1,152 cycles. The summaries are held in four check banks of two 64x64 register-file
+macros, and the channel data in two 256x128 SRAM macros used as a ping-pong pair, so the
+next codeword loads while the current one decodes. Decoding stops early when every check
+is satisfied. The shifts and coefficients of the code are loaded through an AHB-Lite port
+on a fabric clock that is asynchronous to the core clock.
+
+Ports, streams and registers are specified in the ldpc_decoder interface document, and
+the views and budgets for chip assembly in the ldpc_decoder integration notes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``ahb_regs``
+     - AHB-Lite slave on ``fab_clk`` with control, status, LIMIT, the 72-entry code
+       table and the codeword counters
+   * - ``channel_loader``
+     - Packs 96-bit input beats into channel words, applies the framing rules and owns
+       the ping-pong state
+   * - ``channel_buffer``
+     - Two ``sram_256x128`` wrappers with one word fetch port per unit
+   * - ``sequencer``
+     - Slot, offset and iteration counters, serpentine order, stop verdict, kill,
+       codeword hand-off and the output-only pass
+   * - ``column_unit`` (one per unit)
+     - Intrinsic expansion, extra column, message formation, permutations, variable
+       update, decision and the four smallest deviations of each port
+   * - ``check_bank`` (four)
+     - Two ``sram_64x64_1r1w`` wrappers, the read of both copies at issue, the carried
+       copy, write-back forwarding, the summary merge and the masked write
+   * - ``check_crossbar``
+     - Routes each bank's old copy to the unit port that the slot's row pattern names,
+       and each port's deviations and syndrome term back to its bank
+   * - ``decision_store``
+     - The 2,304 decisions in flip-flops, one half beside each unit
+   * - ``output_formatter``
+     - Payload reorder, status beat, ``dec_`` stream and the counter requests
+   * - wrappers
+     - ``clock_gate``, ``sync_bit``, ``reset_sync`` and the two SRAM wrappers
+
+The summary merge is part of ``check_bank`` and not of ``column_unit``. The merge of one
+column must see the write of the column just before it on the same check, so the loop
+from the write-back register through forwarding and merge back to the write-back register
+closes in one cycle. In the bank this loop stays local. In the column unit it would cross
+the wire-limited centre of the block twice. The unit therefore sends its four entries and
+its syndrome term for each port to the bank, and the carried copy never leaves the bank.
+
+Code structure
+==============
+
+Arithmetic is in GF(16) with the polynomial x^4 + x + 1 (0x13). An element is a 4-bit
+integer whose bit i is the coefficient of alpha^i. Addition is the bitwise XOR, written
+``^`` below, and ``a * b`` is the carry-less product reduced by 0x13.
+
+A codeword has 36 block columns j = 0 to 35 of 64 symbols, and symbol n = 64j + t lies at
+offset t of block column j. Block columns 0 to 31 (symbols 0 to 2047) are the payload and
+block columns 32 to 35 the parity. The 256 checks form four block rows r = 0 to 3 of 64
+rows, and check c = 64r + row.
+
+Every block column meets two block rows, each through a 64x64 circulant, so there are 72
+circulants. Circulant k = 2j + i belongs to port i (0 or 1) of block column j, with a
+6-bit shift s_k and a nonzero coefficient h_k. Symbol 64j + t meets row (t + s_k) mod 64
+of the block row of port i, with coefficient h_k. A check is satisfied when the sum of
+h_k * x_n over its symbols is 0. Column weight is 2 and row weight is 18.
+
+Base structure
+--------------
+
+The assignment of block columns to block rows is fixed in the RTL (``rows_of`` in
+``ldpc_pkg``), and only the 72 shifts and coefficients are loaded, as TABLE[k] for
+circulant k. Block columns are taken in pairs. Slot p = 0 to 17 holds block column 2p for
+unit A and block column 2p + 1 for unit B, and their block rows depend on p mod 6.
+
+=========  ====================================  ====================================
+p mod 6    rows of block column 2p (unit A)      rows of block column 2p + 1 (unit B)
+=========  ====================================  ====================================
+0          0, 1                                  2, 3
+1          2, 3                                  0, 1
+2          0, 2                                  1, 3
+3          1, 3                                  0, 2
+4          0, 3                                  1, 2
+5          1, 2                                  0, 3
+=========  ====================================  ====================================
+
+The lower row of each pair is port 0 and the higher one port 1. The four circulants of a
+slot fall in four different block rows, so every bank serves exactly one column in every
+cycle and, over the six patterns, every bank feeds both units. Since (t + s_k) mod 64 runs
+over all 64 rows as t does, each check meets exactly one column in each slot. The slot
+number therefore identifies the column within a check, and it is the column position
+stored with each deviation.
+
+Slot schedule
+=============
+
+With two column units the sequencer issues one slot at a time. Within a slot both units
+step t = 0 to 63 together, one column each per cycle, and an iteration is 18 slots of 64
+cycles. Slots run upward (0 to 17) in odd iterations and downward (17 to 0) in even ones,
+and the first iteration of every codeword is iteration 1. The slot that ends an iteration
+opens the next one. Every check is met in that slot, at the same offset in both
+iterations, so a check is read for the new iteration exactly 64 issued columns after its
+last read in the old one. This distance removes the read-after-write hazard at
+iteration boundaries without bubbles.
+
+With one column unit (``COLUMN_UNITS`` = 1) the unit takes block column 2p for t = 0 to
+63 and then block column 2p + 1 within slot p, in every iteration and in the same slot
+order. Two banks are used in each cycle, the stored position is still p, an iteration
+takes 2,304 cycles, and the distance at an iteration boundary is 128 issued columns.
+
+Algorithm
+=========
+
+The RTL and the reference model implement the rules of this section exactly, so results
+are bit-exact. Reliabilities are 5-bit unsigned values, and sat31 saturates a sum at 31.
+Normalization needs no minimum search, because every vector that is stored or sent is
+taken relative to a reference element whose value is 0.
+
+Intrinsic reliabilities
+-----------------------
+
+A symbol arrives as four bit LLRs l_0 to l_3 in 3-bit two's complement (-4 to 3), a
+positive value favouring 0. The hard bit b_i is 1 when l_i < 0, and d = sum of b_i * 2^i is
+the hard decision. The intrinsic reliability L(x) of element x is the sum of the
+magnitudes of l_i over the bits i that are set in x ^ d, so L(d) = 0 and L never exceeds
+16.
+
+Summary copies
+--------------
+
+The summary of a check is a 64-bit copy with four entries and the syndrome symbol beta.
+Each entry is one deviation of one column of the check.
+
+================  =====================================
+Bits              Field
+================  =====================================
+[14k+13:14k+9]    slot of entry k (k = 0 to 3)
+[14k+8:14k+5]     check element of entry k
+[14k+4:14k]       reliability of entry k
+[59:56]           syndrome symbol beta
+[63:60]           0
+================  =====================================
+
+Entries are kept in ascending order of the key (rel, slot, elem), with rel most
+significant. In the empty copy every entry is all ones (slot 31, element 15, rel 31) and
+beta is 0. No real entry has slot 31, so an empty entry sorts after every real one.
+
+Each check has two copies at one address, one in each macro of its bank. One is the old
+copy, the last complete iteration's, and the other is the copy being built. Macro old_sel
+holds the old copy and macro build_sel = 1 - old_sel the copy being built, and the roles
+swap at every iteration, so a write goes to one macro only.
+
+Message formation
+-----------------
+
+Column n at slot p forms one message for each of its two checks, from that check's old
+copy with entries (r_k, e_k, s_k), k = 0 to 3, and syndrome beta. h is the coefficient of
+the column at that check.
+
+1. Entry k is valid when s_k differs from p, so the column's own deviations are left out.
+2. The extra column gives extra(0) = 0. For y other than 0 the candidates are r_k of
+   every valid entry with e_k = y, and max(r_j, r_k) of every pair j < k of valid entries
+   with s_j different from s_k and e_j ^ e_k = y. extra(y) is the least candidate.
+3. An element with no candidate reads min(31, r_3 + K_MISSING), where r_3 is the
+   reliability of stored entry 3 whether or not that entry is valid, and K_MISSING = 2.
+4. The message is R(x) = extra(h * (x ^ z_old) ^ beta) for x = 0 to 15, where z_old is
+   the column's decision from the previous iteration.
+
+A pair must come from two slots because one column changes one symbol. A pair of equal
+elements would sum to element 0, which is the satisfied check, and element 0 is fixed at 0
+for the same reason. An element without a candidate is less likely than every kept
+deviation but not impossible, so it reads a small margin above the largest kept
+reliability. A value of 31 there lets one wrong bit among equal LLRs flip its correct
+neighbours (ldpc_decoder design review, row S1). K_MISSING is a package constant and can
+be retuned from error-rate runs of the model, in which case the model, the test vectors
+and the RTL change together.
+
+Step 4 does three things in one lookup. It offsets the check domain by beta + h * z_old,
+the element that the other columns must supply, and it permutes by the inverse
+coefficient into the variable domain. The offset includes h * z_old because beta still
+holds the column's own term from the previous iteration.
+
+In the first iteration of a codeword, R(x) = 0 for both checks, and neither the old copy
+nor z_old is used.
+
+Variable update and deviations
+------------------------------
+
+The column combines its intrinsic reliabilities with the two messages R0 (port 0) and R1
+(port 1).
+
+* APP(x) = sat31(L(x) + R0(x) + R1(x))
+* Q0(x) = sat31(L(x) + R1(x)), sent to the check of port 0
+* Q1(x) = sat31(L(x) + R0(x)), sent to the check of port 1
+* z is the element with the least APP, ties going to the lower element
+
+For port i, with Q = Q_i and coefficient h_i, deviation d = 1 to 15 has the reliability
+dev(d) = max(0, Q(z ^ d) - Q(z)) at check element e = h_i * d. The four smallest are kept
+by the key (dev, e), ties going to the lower check element, in ascending order. The
+column's contribution to the check is these four entries, each {slot p, element e, rel
+dev}, and the syndrome term h_i * z.
+
+Deviations are taken against the a-posteriori decision z and not against the least
+element of each outgoing message. beta is then the true syndrome of the decisions, and z
+is the only state kept for a column. Q_i(z) need not be the least value of Q_i, which is
+why a deviation is clamped at 0.
+
+Merge and syndrome
+------------------
+
+The new copy holds the four smallest by (rel, slot, elem) of the carried copy's four
+entries and the column's four, and beta_new = beta_carried ^ h_i * z. In the first slot of
+every iteration the carried copy is the empty copy. Keys are unique within a check,
+because a check meets one column per slot and a column's four elements differ. The result
+therefore does not depend on the order of the columns, and the model may build each
+iteration's copies from all 18 contributions at once, using the copies and decisions of
+the previous iteration for every message.
+
+Stopping
+--------
+
+After iteration it the codeword has converged if every one of the 256 checks has beta = 0.
+Otherwise it stops unconverged when it = LIMIT, and iteration it + 1 runs when it is below
+LIMIT. The output is z of the last iteration run. The status word reports the number of
+iterations run, whether the codeword converged and how many checks have a nonzero beta
+after the last iteration. Its layout is given in the ldpc_decoder interface, section
+Output stream.
+
+Pipeline
+========
+
+Cycle numbers count from a column's issue in cycle 0. The pipeline never stalls. Flow
+control acts only at issue, where a column that cannot go is replaced by a bubble, and
+every later stage advances in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - issue
+     - The sequencer issues slot p and offset t to both units, or a bubble. Each unit
+       port addresses the bank of its block row at (t + s_k) mod 64, and both macros of
+       the bank are read there (read edge at the end of the cycle). The decision store
+       gives z_old and the channel fetch starts.
+   * - 1
+     - read
+     - The macros drive the word, and the bank registers it before any logic.
+   * - 2
+     - route
+     - The registered word holds both copies. The crossbar routes the old copy (macro
+       old_sel) to the unit port, and the carried copy (macro build_sel) stays in the
+       bank.
+   * - 3
+     - U0
+     - ``column_unit`` inputs are registered. Extra column and message offsets.
+   * - 4
+     - U1
+     - Messages permuted into the variable domain, variable update.
+   * - 5
+     - U2
+     - Decision z.
+   * - 6
+     - U3
+     - Deviations by check element, relative to z.
+   * - 7
+     - U4
+     - Four smallest deviations of each port.
+   * - 8 to 11
+     - U5 to U8
+     - Results delayed to meet the merge cycle.
+   * - 12
+     - unit output
+     - z_new, dev0, syn0, dev1 and syn1 leave the unit's output registers, and the
+       crossbar routes each port's entries and syndrome term to its bank, registered
+       at the end of the cycle.
+   * - 13
+     - merge
+     - The bank merges the entries with the carried copy, forwarding applied, into the
+       write-back register W.
+   * - 14
+     - write
+     - W writes macro build_sel (write edge at the end of the cycle), and each live
+       column pushes z_new into the decision store.
+
+The unit's latency is ``CU_LATENCY`` = 9. The split of work over U0 to U8 is that of the
+current RTL and may move within the unit without changing its boundary. The fixed points
+of the budget are issue in cycle 0, the registered read word in cycle 2, the unit input
+in cycle 3, the unit output in cycle 12, the merge in cycle 13 and the write in cycle 14.
+From the read edge at the end of cycle 0 to the write edge at the end of cycle 14 a column
+takes 14 cycles, and this bound sets the forwarding window.
+
+Unit boundaries
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Boundary
+     - Signals
+   * - ``column_unit`` inputs (cycle 3)
+     - in_valid, in_tag, first_iter, slot, h0, h1, z_old, llr[11:0], old0, old1, all
+       registered
+   * - ``column_unit`` outputs (cycle 12)
+     - out_valid, out_tag, z_new, dev0[35:0], syn0, dev1[35:0], syn1, all registered.
+       Entry k of devK is at [9k+8:9k] as {elem[3:0], rel[4:0]}, ascending by (rel,
+       elem), and synK = h_K * z_new.
+   * - ``check_bank`` merge inputs (cycle 13)
+     - mg_valid, mg_kill, mg_first_slot, mg_slot, mg_dev, mg_syn, registered by the
+       crossbar
+
+Summary forwarding
+==================
+
+The write-back register W of a bank holds valid, address, build_sel and data, and drives
+the write pins of the macro in its cycle. For every column from its read (cycle 0)
+through its merge (cycle 13), the bank compares W with the column. When W is valid and
+its address and build_sel equal the column's own, the column's carried copy takes W's
+data, and in the merge cycle a match selects W's data as the merge input directly. A
+killed column leaves W invalid.
+
+This rule catches every write that a column's read can miss.
+
+* A write in the read's own cycle is missed by the read, because the macro returns old
+  data when a read meets a write to the same address. The window therefore starts at
+  cycle 0.
+* A write by an earlier column on the same check lands in cycles 0 to 13 of the column
+  only if that column was issued in the 14 cycles before it. A check meets one column
+  per slot and a slot spans 64 issue cycles, so at most one such column exists, in the
+  previous slot, across a slot boundary. One write-back register therefore carries every
+  update that can fall in the window, and no two updates need ordering.
+* Columns on one check in consecutive cycles meet through the merge-cycle match, which
+  keeps the merge loop at one cycle.
+* At an iteration boundary the previous column on a check belongs to the other iteration
+  and builds in the other macro, so build_sel never matches. Its write is at least 50
+  cycles old when the new iteration reads the check's old copy.
+
+Bubbles only lengthen these distances, so no forwarding case depends on them. Each macro
+takes one read and at most one write in every cycle, at iteration boundaries too.
+
+Decision store
+==============
+
+The decision store keeps z of all 2,304 columns in flip-flops, one half beside each
+unit. A half has 18 slot blocks of 64 entries of 4 bits. Each block is a shift register
+that advances only when a live column of its slot pushes, through its own clock gate.
+Every live column pushes z_new in cycle 14, and the block drops its oldest entry. The
+columns of a slot push once per iteration in offset order, so the entry that a push drops
+is the same column's decision from the previous iteration.
+
+z_old is read at issue, while the columns ahead of it have not yet pushed. Its depth,
+counted from the oldest entry, is the number of live columns of the same slot and unit
+still in flight ahead of it (0 to 14). The count covers bubbles, and the repeated slot at
+an iteration boundary, where columns of both iterations are in flight. A fixed tap would
+read a wrong decision in both cases.
+
+Speculation and kill
+====================
+
+Before the last allowed iteration the sequencer issues iteration it + 1 in the cycle after
+the last column of iteration it, before the verdict on it is known. Let E be that cycle.
+Every check is written once in the last slot, so the verdict comes from the beta of the
+last slot's merges. The last column of iteration it merges in cycle E + 12 and writes in
+E + 13, and the first speculative column merges in E + 13 and writes in E + 14.
+
+If every beta is 0 the codeword has converged, and every speculative column that has not
+written is killed. A killed column leaves no write, no forwarding and no decision-store
+push. The verdict must therefore act within cycle E + 13, one cycle after the last merge,
+on the write-back registers of all four banks and on the pushes of both halves of the
+decision store. Issue of the next codeword begins after the verdict. A converged codeword
+thus costs its iterations and about 14 cycles of killed issue.
+
+On the last allowed iteration (it = LIMIT) nothing is speculated, and the next codeword's
+first iteration issues in cycle E if a codeword can start. That start needs no gap,
+because a first iteration reads no old copy and no old decision, and it builds in the macro
+that the previous codeword's last iteration did not build in. The same macro rule applies
+after a converged codeword.
+
+Codeword hand-off and output
+============================
+
+A codeword can start when the next channel macro in decode order holds a complete
+codeword and the core holds a synchronized request and its own acknowledge (section
+Clock-domain crossings). At the start the core captures LIMIT into its own register and
+sets IN_USE.
+
+The decisions of codeword k leave the decision store while codeword k + 1 runs its first
+iteration, which reads no old decision. Each push of that iteration drops k's final
+decision of the same column. Decisions of block columns 0 to 31 (slots 0 to 15) go to the
+output formatter with their block column and offset, and those of the parity are dropped.
+The formatter places them in the natural order of the output stream, eight beats a slot,
+and sends the status beat after the 128 data beats. The status word of k is passed to the
+formatter at its verdict, before k's first decision, and the formatter holds at most two.
+
+Issue waits at the start of each slot that sends output until the formatter has room for
+that slot's eight beats (its buffer holds 16). Back-pressure on the output stream thus
+puts bubbles at slot boundaries of a first iteration or an output-only pass, and never
+stops the pipeline. Later iterations send no output and never wait.
+
+Output-only pass
+----------------
+
+When codeword k has finished and no codeword can start (none is loaded, or the
+synchronized request is low because enable was cleared), the sequencer runs an output-only
+pass at once. The pass steps slots 0 to 15 with t = 0 to 63 as a first iteration would,
+with the same wait at each slot start, but it reads and writes no bank and fetches no
+channel data. Each step advances its slot block and pops one decision per unit. The pass
+runs to its end, and a codeword that becomes ready during it starts afterwards. The
+first iteration of that codeword then sends nothing to the formatter, because its pushes
+drop the decisions that the pass has already sent.
+
+The pass is what lets the last result out and the core reach idle after enable is
+cleared, whether or not another codeword is loaded.
+
+Channel buffer
+==============
+
+A channel word holds ten symbols of one block column in the input format, symbol q (0 to
+9) at bits [12q+11:12q], with bits [127:120] at 0. Offset t of block column j is in word
+7j + floor(t / 10) at position t mod 10. A block column takes words 7j to 7j + 6 and its
+last word holds four symbols. A codeword takes 252 of the 256 words, and the word index is
+the macro address.
+
+The loader fills one macro while the other is decoded, and the macros fill and decode in
+the order 0, 1, 0, 1. A macro is freed when the decode of its codeword ends. The macro
+being decoded has a single port. Each unit fetches one word every ten columns into a
+one-word prefetch register, unit B one cycle after unit A, so the port is busy two cycles
+in ten and never serves two fetches in one cycle. The loader never writes the macro being
+decoded.
+
+Clocks
+======
+
+======== ================= ===================================================
+Clock    Period            Domain
+======== ================= ===================================================
+core_clk 943 ps (1.06 GHz)  every unit except ``ahb_regs``
+fab_clk  2.5 ns (400 MHz)   ``ahb_regs`` (about 1,000 flops)
+======== ================= ===================================================
+
+The two clocks are asynchronous. In mode shift both run at 10 ns with scan_en at 1. Every
+clock gate is a ``clock_gate`` wrapper of the kit's ICGx1 cell with its test enable on
+scan_en. The decision store has one gate per slot block, 36 with two units.
+
+Resets
+======
+
+core_rst_n and fab_rst_n are active low. Each passes through its own ``reset_sync``,
+which asserts asynchronously and releases on the second rising edge of its clock, and the
+synchronized reset acts synchronously in its domain. Each reset must be held low for at
+least 4 cycles of its own clock, with both clocks running. The clear needs one edge of the
+synchronized reset, and the minimum leaves margin for an assertion that falls close to an
+edge. The testbench applies each reset at this length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Clears
+     - Effect outside the domain
+   * - core_rst_n alone
+     - Every core register: loader and framing count, ping-pong state, sequencer,
+       pipeline valids, output buffer, IN_USE, ACK, the captured LIMIT and the counter
+       requests. Macro and decision-store contents are left, and nothing reads them
+       before they are rewritten.
+     - sd_ready and dec_valid are 0 during the reset. Codewords in flight or loaded are
+       lost, and a codeword partly sent stops without its status beat. The fabric sees
+       ACK and BUSY fall, and no count is added. TABLE, LIMIT and CTRL are unchanged.
+   * - fab_rst_n alone
+     - CTRL.ENABLE, REQ, DONE_COUNT, FAIL_COUNT and the AHB state. The synchronizers of
+       ACK, IN_USE and the counter requests reset to 1. TABLE and LIMIT are kept.
+     - ahb_hreadyout is 0 during the reset. The codeword in decode finishes and its
+       output completes. A loaded codeword stays loaded for the next enable. The core
+       then lowers IN_USE and ACK and reports idle.
+   * - both
+     - Every register except TABLE and LIMIT
+     - No codeword survives, and LIMIT and TABLE keep their last values.
+
+No port accepts a transfer while the logic behind it is in reset. The visible behaviour of
+each reset at the ports is given in the ldpc_decoder interface, section Resets.
+
+Clock-domain crossings
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Signal
+     - Direction
+     - Crossing
+   * - REQ
+     - fabric to core
+     - ``sync_bit``
+   * - ACK, IN_USE
+     - core to fabric
+     - ``sync_bit`` with reset value 1, read as STATUS.ACK and STATUS.BUSY
+   * - done and fail requests
+     - core to fabric
+     - ``sync_bit`` with reset value 1, rising edges counted, edge history reset to 1
+   * - done and fail acknowledges
+     - fabric to core
+     - the fabric's synchronized request, through ``sync_bit`` with reset value 1
+   * - TABLE, LIMIT
+     - fabric to core
+     - qualified by IN_USE, no synchronizer
+
+Enable and in-use
+-----------------
+
+The fabric raises REQ with CTRL.ENABLE and lowers it only when ENABLE is 0 and the
+synchronized ACK is 1, so a short enable pulse still completes its handshake. The core
+raises ACK when the synchronized REQ is 1 and lowers it when the synchronized REQ is 0 and
+IN_USE is 0. A codeword starts only while the synchronized REQ and ACK are both 1, and the
+start sets IN_USE. IN_USE stays set while any codeword is in decode or has output pending,
+and it clears when the last pending status beat has been sent.
+
+The fabric accepts TABLE and LIMIT writes only while WRITABLE, that is while ENABLE, REQ,
+the synchronized ACK and the synchronized BUSY are all 0. The core can start a codeword
+only with ACK at 1, raises ACK only after seeing REQ, and keeps ACK at 1 while IN_USE is
+set. From the first cycle in which the core could start a codeword until its last output
+has left, the fabric therefore refuses protected writes. The core reads TABLE and LIMIT
+only while IN_USE is set, and it captures LIMIT at the codeword start, so both are stable
+whenever the core samples them. Clearing ENABLE, by a write or a fabric reset, lets the
+codeword in decode finish.
+
+Counter events
+--------------
+
+A codeword's done event, and its fail event when it has not converged, cross as
+four-phase level requests. The core raises the request, and the fabric counts rising
+edges of its synchronized copy and returns that copy as the acknowledge. The core lowers
+the request when its synchronized acknowledge is 1 and raises the next only when it is 0.
+The core holds one pending event of each kind. A handshake takes at most about 23 core
+cycles (three edges of the receiving clock in each of four steps), and status beats leave
+at least 129 core cycles apart, so no event waits for more than one handshake.
+
+Because the fabric's synchronizer and edge history reset to 1, a fabric reset never adds
+a count. A request that is high after the reset shows no rising edge, and a request that
+is low only falls. A core reset lowers the request, which the fabric does not count.
+
+Floorplan and clocking
+======================
+
+The core is a landscape rectangle of about 1.4:1, sized from the first synthesis for 46%
+utilization (standard-cell and macro area over core area). Every macro is placed
+unrotated (R0 or MY), because all its signal pins lie on one vertical edge on M4, which
+routes horizontally, and a rotated macro leaves them without access. The facing macros of
+a pair are MY and R0, with their pin edges towards the logic between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Contents
+   * - west
+     - The two channel macros as a facing pair at mid-height (about 50 x 84 um), with
+       the loader and channel fetch between their pin edges, and the ``sd_`` pins on the west
+       edge beside the pair
+   * - centre
+     - The eight bank macros as four facing pairs in a band across mid-height, each pair
+       around its bank logic and forwarding, with unit A above the band and unit B below
+   * - north and south
+     - Each unit's half of the decision store, between the unit and the die edge
+   * - north edge
+     - The ``ahb_`` pins, fab_clk and fab_rst_n, with ``ahb_regs`` and the code table near
+       the sequencer
+   * - east
+     - ``output_formatter`` at mid-height and the ``dec_`` pins
+   * - south edge
+     - core_clk, core_rst_n and the scan pins
+
+Signals route on M1 to M7 and power on M8 and M9, with via stacks to the M1 rails and the
+macros' M4 power pins. A third of the M7 tracks over the whole outline carry routing
+blockages for the buses of the top level that pass over the block. Macros take halos for
+hold buffers at their M4 pins, and every macro output is registered before any logic. The
+macros have typical-only timing views with a 218 ps read, so their paths take a 10% derate.
+
+core_clk enters at the south edge and its tree spans the core, with the decision-store
+gates at the leaves of the north and south halves. fab_clk enters at the north edge and
+clocks only ``ahb_regs``.
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Derivation
+   * - Macro area
+     - 8 x 234 um2 (8.36 x 28 um) + 2 x 1,404 um2 (16.72 x 84 um) = 4,680 um2
+   * - Core area
+     - (15,000 um2 of standard cells + 4,680 um2 of macros) / 0.46 = about 42,800 um2,
+       near 245 x 175 um at 1.4:1
+   * - Iteration
+     - 2,304 symbols / 2 units = 1,152 cycles (1.09 us at 1.06 GHz), 2,304 cycles with
+       one unit
+   * - Read to write
+     - 14 cycles, from the read edge at the end of cycle 0 to the write edge at the end
+       of cycle 14
+   * - Iteration boundary
+     - A check is read again 64 issued columns after its last read, that is at least
+       64 - 14 = 50 cycles after its last write
+   * - Channel port
+     - 2 units x 1 fetch per 10 columns, busy two cycles in ten
+   * - Input
+     - 288 beats a codeword, at most 288 cycles, against at least 1,152 cycles of decode
+   * - Output
+     - 129 beats a codeword, eight data beats per 64-cycle slot of the output
+   * - Decision store
+     - 2 x 18 x 64 entries x 4 bits = 9,216 flops
+   * - Port registers
+     - 943 - 425 - 30 ps leaves 488 ps inside the block on ``sd_`` and ``dec_``, so those ports
+       are registered at the pins. On ``ahb_``, 2.5 - 1.25 - 0.03 ns leaves 1.22 ns.
+   * - Scan
+     - 38 core chains for about 24,000 flops (about 630 each) and 2 fabric chains for
+       about 1,000 flops, against the specification's 800 per chain
+
+The throughput figure is taken from the workload run of the testbench. iteration_cycles
+is the mean number of cycles between consecutive status beats divided by the later
+codeword's iterations, over codewords that run to the iteration limit with the output
+always ready. column_units is ``COLUMN_UNITS``. Their product must not exceed 2,304.
+
+Sizing
+======
+
+The number of column units is set by the first synthesis. Two are planned, and one is
+acceptable at half the throughput if the design runs large. Two is the most that the
+banks can serve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Estimate
+     - Measured
+   * - column unit
+     - 20,000 cells, 2,500 pipeline flops
+     - to be measured at the first synthesis
+   * - decision store
+     - 9,216 flops
+     - to be measured at the first synthesis
+   * - summary forwarding, four banks
+     - 6,500 cells
+     - to be measured at the first synthesis
+   * - banks, crossbar, channel path, output, control, AHB
+     - 8,000 cells
+     - to be measured at the first synthesis
+   * - total with two units
+     - 63,500 cells, 25,000 flops
+     - to be measured at the first synthesis
+   * - standard-cell area after repair and clock tree
+     - 15,000 um2
+     - to be measured after placement
+
+Cell counts and areas above are estimates until the first synthesis has run, and the
+core size and chain count follow from the measured figures.
+
+RTL freeze
+==========
+
+At RTL freeze the outline is fixed and joins the specification's limits. Until then the
+following are open: the core outline and its dimensions, the cell and flop counts, the
+choice of ``COLUMN_UNITS``, the scan chain lengths, and any retuning of K_MISSING. None
+of these has been measured yet.
