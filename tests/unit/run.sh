@@ -52,4 +52,8 @@ for case in 1 2 3 4; do
   refuse memory_tb +collide=$case
 done
 
+build ahb_regs_tb tests/unit/ahb_regs_tb.sv rtl/ahb_regs.sv rtl/sync_bit.sv
+pass ahb_regs_tb
+pass ahb_regs_tb +gap=40
+
 exit $status
