@@ -1,0 +1,428 @@
+======================
+ldpc_decoder interface
+======================
+
+Overview
+========
+
+ldpc_decoder takes channel data on a 96-bit valid/ready stream, decodes each codeword and
+returns the payload decisions and a status word on a 64-bit valid/ready stream. Both
+streams are on core_clk. The code table, the iteration limit, the enable and the counters
+are reached through an AHB-Lite slave on fab_clk, which is asynchronous to core_clk.
+Codewords leave in the order in which they were completed at the input. The decoding
+itself is specified in the ldpc_decoder specification.
+
+Ports
+=====
+
+The module is ``ldpc_decoder`` with the parameter ``COLUMN_UNITS`` (2, or 1 at half the
+throughput). Every port is active high unless its name ends in ``_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - core_clk
+     - in
+     - 1
+     -
+     - Core clock, 943 ps
+   * - core_rst_n
+     - in
+     - 1
+     -
+     - Core reset, active low, asynchronous assertion, synchronized inside
+   * - fab_clk
+     - in
+     - 1
+     -
+     - Fabric clock, 2.5 ns, asynchronous to core_clk
+   * - fab_rst_n
+     - in
+     - 1
+     -
+     - Fabric reset, as core_rst_n for the fabric domain
+   * - sd_valid
+     - in
+     - 1
+     - core
+     - Input beat valid
+   * - sd_ready
+     - out
+     - 1
+     - core
+     - Input beat accepted when high with sd_valid. 0 while the core domain is in reset.
+   * - sd_last
+     - in
+     - 1
+     - core
+     - Last beat of a codeword
+   * - sd_data
+     - in
+     - 96
+     - core
+     - Eight symbols of four bit LLRs
+   * - dec_valid
+     - out
+     - 1
+     - core
+     - Output beat valid. 0 while the core domain is in reset.
+   * - dec_ready
+     - in
+     - 1
+     - core
+     - Output beat accepted when high with dec_valid
+   * - dec_last
+     - out
+     - 1
+     - core
+     - Status beat, the last of a codeword
+   * - dec_data
+     - out
+     - 64
+     - core
+     - Sixteen decided symbols, or the status word
+   * - ahb_hsel
+     - in
+     - 1
+     - fab
+     - Slave select
+   * - ahb_haddr
+     - in
+     - 12
+     - fab
+     - Byte address
+   * - ahb_htrans
+     - in
+     - 2
+     - fab
+     - Transfer type
+   * - ahb_hwrite
+     - in
+     - 1
+     - fab
+     - Write when high
+   * - ahb_hsize
+     - in
+     - 3
+     - fab
+     - Transfer size
+   * - ahb_hwdata
+     - in
+     - 32
+     - fab
+     - Write data
+   * - ahb_hready
+     - in
+     - 1
+     - fab
+     - Bus ready
+   * - ahb_hreadyout
+     - out
+     - 1
+     - fab
+     - Slave ready. 0 while the fabric domain is in reset.
+   * - ahb_hresp
+     - out
+     - 1
+     - fab
+     - 1 for an ERROR response
+   * - ahb_hrdata
+     - out
+     - 32
+     - fab
+     - Read data
+   * - scan_en
+     - in
+     - 1
+     -
+     - Scan shift enable, also the test enable of every clock gate
+   * - scan_in
+     - in
+     - 40
+     -
+     - Scan chain inputs. Chains 0 to 37 are in the core domain and 38 and 39 in the
+       fabric domain.
+   * - scan_out
+     - out
+     - 40
+     -
+     - Scan chain outputs
+
+In functional use scan_en must be 0. scan_in is ignored then.
+
+Input stream
+============
+
+A codeword is 288 beats. Beat b carries symbols 8b to 8b + 7 in natural order, so the
+beats of block column j are 8j to 8j + 7.
+
+======================  ========================================================
+Bits                    Content
+======================  ========================================================
+sd_data[12k+11:12k]     symbol 8b + k of the codeword, k = 0 to 7
+[3i+2:3i] of a symbol   LLR of bit i (i = 0 to 3), 3-bit two's complement, a
+                        positive value favouring 0
+sd_last                 1 on beat 287 of a codeword, 0 on every other beat
+======================  ========================================================
+
+A beat transfers in a cycle in which sd_valid and sd_ready are both 1. The loader
+accepts beats whenever a channel macro is free or being filled, whatever the enable, so
+sd_ready is 0 only during a core reset and while both macros hold complete codewords.
+
+Framing
+-------
+
+The loader counts the transferred beats of a codeword from 0, starting from the end of a
+core reset.
+
+1. A beat with sd_last at count 287 completes the codeword, which can then be decoded.
+   The count restarts at 0 with the next beat.
+2. A beat with sd_last at a count below 287 ends a short codeword, which is discarded.
+   The count restarts at 0 with the next beat.
+3. A beat at count 287 without sd_last ends a long codeword, which is discarded together
+   with every following beat up to and including the next beat with sd_last. The count
+   restarts at 0 with the beat after that.
+
+A discarded codeword produces no output and is not counted. After a core reset in the
+middle of a codeword, the rest of that codeword ends with sd_last at a count below 287,
+so rule 2 drops it and the next codeword is framed correctly.
+
+Output stream
+=============
+
+Each codeword produces 129 beats, 128 data beats followed by one status beat. Only the
+payload (symbols 0 to 2047) is sent.
+
+======================  ========================================================
+Beat                    Content
+======================  ========================================================
+data beat b (0 to 127)  dec_data[4k+3:4k] = decided symbol 16b + k, k = 0 to 15,
+                        dec_last = 0
+status beat             dec_data = status word, dec_last = 1
+======================  ========================================================
+
+The status word:
+
+=========  ==========================================================================
+Bits       Field
+=========  ==========================================================================
+[4:0]      iterations run, 1 to 31
+[8]        converged: 1 when every check was satisfied after the last iteration
+[24:16]    number of checks with a nonzero syndrome after the last iteration, 0 to 256
+others     0
+=========  ==========================================================================
+
+Converged is 1 exactly when bits [24:16] are 0. An unconverged codeword has run LIMIT
+iterations. A beat transfers in a cycle in which dec_valid and dec_ready are both 1.
+dec_valid, dec_last and dec_data hold while dec_valid is 1 and dec_ready is 0, and
+dec_valid falls without a transfer only in a core reset. The stream carries no start
+marker, so a receiver must be reset with the core or otherwise drop a codeword that a
+core reset has cut short.
+
+Registers
+=========
+
+Transfers
+---------
+
+A transfer is taken in its address phase when ahb_hsel, ahb_hready and ahb_htrans[1] are
+all 1. IDLE and BUSY transfers are not taken and get a zero-wait OKAY. Only word
+transfers (ahb_hsize = 2) at word-aligned addresses are supported.
+
+* Every read, and every write of CTRL, completes with a zero-wait OKAY. A read returns
+  the register as it stands in the transfer's address phase, except that a read in the
+  data phase of a CTRL write sees the new ENABLE. A CTRL write takes effect at the end of
+  its data phase.
+* A write to LIMIT or TABLE takes one wait state, in which ahb_hreadyout is 0 and
+  ahb_hresp is 0. WRITABLE and the write data are checked in that cycle, and the write is
+  performed at its end if it is accepted. The transfer then completes with OKAY, or with
+  ERROR.
+* ERROR is the two-cycle response: ahb_hreadyout 0 with ahb_hresp 1, then ahb_hreadyout
+  1 with ahb_hresp 1. A transfer that gets ERROR changes nothing.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 16 40
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x0
+     - [0] ENABLE
+   * - 0x004
+     - STATUS
+     - RO
+     - 0x3
+     - [0] BUSY, [1] ACK, [2] WRITABLE
+   * - 0x008
+     - LIMIT
+     - RW, protected
+     - kept
+     - [4:0] iteration limit, 1 to 31
+   * - 0x010
+     - DONE_COUNT
+     - RO
+     - 0x0
+     - [31:0] codewords whose status beat has been sent
+   * - 0x014
+     - FAIL_COUNT
+     - RO
+     - 0x0
+     - [31:0] of those, codewords with converged = 0
+   * - 0x100 + 4k, k = 0 to 71
+     - TABLE[k]
+     - RW, protected
+     - kept
+     - [5:0] shift s_k, [11:8] coefficient h_k of circulant k
+
+Reserved bits read 0, and write data in them is ignored. LIMIT and TABLE are not reset.
+They keep their values over a fabric or core reset and are undefined at power-up, so
+software must write LIMIT and every TABLE entry before the first enable. The counters
+wrap from 0xFFFFFFFF to 0.
+
+STATUS reports the fabric's view of the core.
+
+==========  =========================================================================
+Field       Meaning
+==========  =========================================================================
+BUSY        synchronized IN_USE: the core has a codeword in decode or output pending
+ACK         synchronized enable acknowledge of the core
+WRITABLE    ENABLE, the request to the core, ACK and BUSY are all 0, so LIMIT and
+            TABLE writes are accepted
+==========  =========================================================================
+
+After a fabric reset, STATUS reads 0x3 until the synchronizers show the core's state, two
+fabric cycles after the domain leaves reset. Once STATUS shows WRITABLE = 1, it stays 1
+until ENABLE is written 1 or the fabric domain is reset.
+
+Circulant k = 2j + i is port i of block column j, and its entry is used as the
+ldpc_decoder specification, section Code structure, describes.
+
+ERROR responses
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Access
+     - Gets ERROR when
+   * - any
+     - ahb_hsize is not 2, or ahb_haddr[1:0] is not 0
+   * - any
+     - the address is unmapped (0x00C, 0x018 to 0x0FC, 0x220 to 0xFFC)
+   * - write
+     - the address is STATUS, DONE_COUNT or FAIL_COUNT
+   * - write of LIMIT or TABLE
+     - WRITABLE is 0 in the wait state
+   * - write of TABLE
+     - the coefficient field [11:8] is 0
+   * - write of LIMIT
+     - the value [4:0] is 0
+
+Programming
+-----------
+
+After a fabric reset, software polls STATUS until WRITABLE is 1, writes LIMIT and the 72
+TABLE entries, and writes CTRL.ENABLE = 1. Codewords then start as they complete at the
+input. To change the table or the limit, software writes CTRL.ENABLE = 0, polls STATUS
+until WRITABLE is 1, writes the new values and sets ENABLE again. Codewords in decode when
+ENABLE is cleared finish with the old values, and those loaded meanwhile start with the
+new ones.
+
+Concurrent requests
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests that meet
+     - Outcome
+   * - LIMIT or TABLE write against a codeword start
+     - The write gets ERROR unless WRITABLE is 1. WRITABLE needs the request, ACK and
+       BUSY at 0, and the core can start a codeword only with ACK at 1, which it raises
+       only after seeing the request. A write accepted while WRITABLE is 1 is complete
+       before any codeword can start, so the race cannot occur.
+   * - LIMIT or TABLE write in the cycle in which the core lowers ACK
+     - ERROR. WRITABLE follows the synchronized ACK and BUSY, which show idle two or
+       three fabric cycles later. Writes after that are accepted.
+   * - LIMIT or TABLE write right after a CTRL write that sets ENABLE
+     - ERROR, because ENABLE is 1 by the protected write's wait state.
+   * - ENABLE cleared in the middle of a codeword
+     - The codeword in decode finishes with the table and limit it started with, and its
+       output completes. A codeword that is loaded but has not started stays loaded and
+       starts after the next enable. A codeword can still start until the core sees the
+       request fall, and it also runs to the end.
+   * - ENABLE set and cleared before ACK rises
+     - The request stays high until the synchronized ACK is 1, so the handshake
+       completes. A loaded codeword may start in that time and runs to the end.
+   * - Output back-pressure while the next codeword loads
+     - The input keeps loading into a free macro. Decoding holds back only at the start
+       of the slots that send output, and no data are lost. When both macros hold
+       codewords, sd_ready stays 0 until the one in decode is freed.
+   * - Read of TABLE, LIMIT, CTRL or STATUS while a codeword is in decode
+     - Allowed. The read returns the stored value and does not affect decoding.
+   * - Read of a counter in the cycle of its increment
+     - The read returns the value before the increment, which the next read shows.
+   * - Done and fail events of one codeword
+     - Separate handshakes, and both are counted.
+   * - Events of consecutive codewords
+     - All are counted. Status beats leave at least 129 core cycles apart and a
+       handshake takes about 23, and the core holds one pending event of each kind.
+   * - Input and AHB traffic at once
+     - Independent, and the order is free.
+
+Resets
+======
+
+A reset input must be held low for at least 4 cycles of its own clock, with both clocks
+running. The domain leaves reset on the second rising edge of its clock after the input
+is released, so sd_ready or ahb_hreadyout rises on the third or fourth edge at the
+earliest. The resets may be applied alone or together, in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Event
+     - Effect at the ports
+   * - core_rst_n alone
+     - sd_ready and dec_valid are 0 until the end of the reset. Beats in transfer are not
+       accepted, the framing count restarts at 0, loaded and decoding codewords are lost,
+       and a codeword partly sent stops without its status beat. STATUS shows ACK and
+       BUSY at 0 within the synchronizer delay, and neither counter changes. CTRL, LIMIT
+       and TABLE are unchanged, so with ENABLE at 1 the core acknowledges again and
+       decodes the next complete codeword.
+   * - fab_rst_n alone
+     - ahb_hreadyout is 0 until the end of the reset. A transfer whose data phase falls
+       in the reset is not performed. CTRL, the request and both counters clear, and
+       STATUS reads 0x3 as described above. LIMIT and TABLE are kept. The codeword in
+       decode finishes and its output completes, a loaded codeword stays loaded, and the
+       core then reports idle.
+   * - Both
+     - As both rows above. No codeword survives.
+
+A codeword whose status beat is sent while the fabric domain is in reset may or may not
+be counted. Every codeword whose status beat is sent after the fabric reset has ended is
+counted, and no reset ever adds a count.
+
+The first transfer after a reset is handled normally. After a fabric reset, a STATUS read
+in the first cycle in which ahb_hreadyout is 1 returns 0x3. A LIMIT or TABLE write in that
+cycle is judged in its wait state, when the synchronizers already show the core, and it is
+accepted if the core is idle. After a core reset, the first beat accepted is beat 0 of a
+codeword.
