@@ -5,7 +5,7 @@ ldpc_decoder design review
 The architecture was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R9 are the
 faults found in that review, and rows S1 to S5 those found in a second review of the
-corrected plan. Row A1 records a later change to the architecture. Every fix is part of
+corrected architecture. Row A1 records a later change to the architecture. Every fix is part of
 the ldpc_decoder specification. Bench runs are named by their test (test=NAME).
 
 .. list-table::
@@ -57,7 +57,7 @@ the ldpc_decoder specification. Bench runs are named by their test (test=NAME).
      - test=retable, which clears enable and writes the table at once while a codeword's
        last beat arrives, over the phase offsets of the two clocks. test=ahb.
    * - R5
-     - The plan had the core read the table only while enable was high, and also had the
+     - The architecture had the core read the table only while enable was high, and also had the
        codeword in decode finish after a fabric reset, which clears enable. No bench could
        meet both.
      - serious

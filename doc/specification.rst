@@ -634,8 +634,9 @@ Sizes and margins
    * - Decision store
      - 2 x 18 x 64 entries x 4 bits = 9,216 flops
    * - Port registers
-     - 943 - 425 - 30 ps leaves 488 ps inside the block on ``sd_`` and ``dec_``, so those ports
-       are registered at the pins. On ``ahb_``, 2.5 - 1.25 - 0.03 ns leaves 1.22 ns.
+     - 943 - 425 - 30 ps leaves 488 ps inside the block on ``sd_`` and ``dec_``, so each
+       of those ports has at most a few gates between its pin and a flop. On ``ahb_``,
+       2.5 - 1.25 - 0.03 ns leaves 1.22 ns.
    * - Scan
      - 38 core chains for about 24,000 flops (about 630 each) and 2 fabric chains for
        about 1,000 flops, against the specification's 800 per chain

@@ -1,0 +1,129 @@
+==============================
+ldpc_decoder integration notes
+==============================
+
+ldpc_decoder is delivered as a flat ASAP7 hard macro with ten SRAM macros inside it. The
+controller places four instances, and each one is a self-contained block with its own
+core and fabric clocks and resets. Its function and ports are specified in the
+ldpc_decoder specification and the ldpc_decoder interface. Figures marked "to be
+measured" have not yet been taken from a run.
+
+Hand-off views
+==============
+
+The Makefile builds every view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Content
+   * - GDS
+     - Full layout, with the standard cells and the SRAM macros merged in
+   * - LEF
+     - Abstract with the outline, signal pins, M8 and M9 power pins, and obstructions
+       on M1 to M7 that leave the reserved M7 tracks open
+   * - Liberty
+     - Timing model at the SS corner (0.63 V, 100 C) and at the FF corner
+   * - Netlist
+     - Verilog netlist of the final layout, with the scan chains stitched
+   * - SPEF
+     - Parasitics extracted from the final layout
+   * - SDC
+     - Constraints by mode, one file for mode func and one for mode shift
+
+The SRAM macros have typical-only timing views, so the Liberty models of the block are
+estimates on the paths through them.
+
+Outline and pins
+================
+
+The outline is a landscape rectangle of about 1.4:1, planned near 245 x 175 um. It is
+fixed at RTL freeze, and its dimensions are to be measured from the first synthesis.
+
+==========  ===============================================================
+Edge        Pins
+==========  ===============================================================
+west        sd_valid, sd_ready, sd_last, sd_data[95:0]
+east        dec_valid, dec_ready, dec_last, dec_data[63:0]
+north       ``ahb_*``, fab_clk, fab_rst_n
+south       core_clk, core_rst_n, scan_en, scan_in[39:0], scan_out[39:0]
+==========  ===============================================================
+
+The soft-data pins face the flash channel datapath and the decoded-output pins face the
+host buffer. Pin layers and positions are given in the LEF.
+
+Routing over the block
+======================
+
+The block routes signals on M1 to M7 and power on M8 and M9. A third of the M7 tracks
+across the whole outline are kept free by routing blockages, and the top level can route
+its flash-channel buses over the block on them. No other top-level signal may cross the
+block below M8.
+
+Power
+=====
+
+VDD and VSS are stripes on M8 and M9 over the whole outline, with via stacks down to the
+M1 rails and to the M4 power pins of the macros. The block's power pins are its M9
+stripes, and the top-level grid must connect to every one of them. The block's static IR
+drop is analysed from those pins, and the drop in the top-level grid up to them adds to
+it, so the chip budget must leave the specification's 3% per rail for the block itself.
+The block's figure is to be measured.
+
+============================  ========  ===========  ==========================
+Source                        Count     Each         Total
+============================  ========  ===========  ==========================
+64x64 register-file macros    8         1.5 mW       12 mW
+256x128 SRAM macros           2         3 mW         6 mW
+standard cells                                       to be measured
+============================  ========  ===========  ==========================
+
+The SRAM models carry no power, so the macro figures are estimates. The standard-cell
+power is taken from the activity of the testbench's workload run and is to be measured.
+
+Clocks and resets
+=================
+
+==========  ===========  =====================================================
+Port        Period       Notes
+==========  ===========  =====================================================
+core_clk    943 ps       1.06 GHz, setup uncertainty 30 ps, hold 8 ps
+fab_clk     2.5 ns       400 MHz, asynchronous to core_clk
+==========  ===========  =====================================================
+
+In mode shift both clocks run at 10 ns (100 MHz). core_rst_n and fab_rst_n are active
+low, asserted asynchronously and synchronized inside the block. Each must be held low for
+at least four cycles of its own clock while both clocks run, and they may be applied
+alone or together. A reset of one domain alone leaves the other domain running, as the
+ldpc_decoder specification, section Resets, describes. The decoded-output stream has no
+start marker, so the host buffer's receiver should be reset with core_rst_n.
+
+Scan
+====
+
+The block has 40 scan chains on scan_in[39:0] and scan_out[39:0]. Chains 0 to 37 hold
+core-domain flops and shift on core_clk, and chains 38 and 39 hold fabric-domain flops and
+shift on fab_clk. Each chain holds at most 800 flops, and the chain lengths are to be
+measured. scan_en selects shift and is also the test enable of every clock gate, so the
+gated clocks run during shift. In functional use scan_en must be 0.
+
+Port budgets
+============
+
+The budgets below hold at the SS corner in mode func, with 5% OCV and hold also checked at
+FF. Every port is driven by a BUFx4_ASAP7_75t_L and loaded with 5 fF in the constraints.
+
+==========  =========  ===========  ============
+Ports       Clock      Input delay  Output delay
+==========  =========  ===========  ============
+``sd_*``    core_clk   425 ps       425 ps
+``dec_*``   core_clk   425 ps       425 ps
+``ahb_*``   fab_clk    1.25 ns      1.25 ns
+all, shift  both       2.5 ns       2.5 ns
+==========  =========  ===========  ============
+
+Every ``sd_`` and ``dec_`` output is driven from a flop, and every such input passes
+through at most a few gates to a flop. Timing results of the block against these budgets
+are to be measured.
