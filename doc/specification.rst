@@ -182,19 +182,19 @@ the column at that check.
 4. The message is R(x) = extra(h * (x ^ z_old) ^ beta) for x = 0 to 15, where z_old is
    the column's decision from the previous iteration.
 
-A pair must come from two slots because one column changes one symbol. A pair of equal
-elements would sum to element 0, which is the satisfied check, and element 0 is fixed at 0
-for the same reason. An element without a candidate is less likely than every kept
+A pair must come from two slots because one column changes one symbol. Element 0 needs no
+change from the other columns, so extra(0) is fixed at 0, and a pair of equal elements,
+which would sum to element 0, is never a candidate. An element without a candidate is less likely than every kept
 deviation but not impossible, so it reads a small margin above the largest kept
 reliability. A value of 31 there lets one wrong bit among equal LLRs flip its correct
 neighbours (ldpc_decoder design review, row S1). K_MISSING is a package constant and can
 be retuned from error-rate runs of the model, in which case the model, the test vectors
 and the RTL change together.
 
-Step 4 does three things in one lookup. It offsets the check domain by beta + h * z_old,
-the element that the other columns must supply, and it permutes by the inverse
-coefficient into the variable domain. The offset includes h * z_old because beta still
-holds the column's own term from the previous iteration.
+Step 4 combines an offset in the check domain with the permutation by the inverse
+coefficient into the variable domain, in one lookup. The offset beta + h * z_old is the
+element that the other columns must supply while the column keeps z_old. It includes
+h * z_old because beta still holds the column's own term from the previous iteration.
 
 In the first iteration of a codeword, R(x) = 0 for both checks, and neither the old copy
 nor z_old is used.
@@ -385,9 +385,10 @@ E + 13, and the first speculative column merges in E + 13 and writes in E + 14.
 
 If every beta is 0 the codeword has converged, and every speculative column that has not
 written is killed. A killed column leaves no write, no forwarding and no decision-store
-push. The verdict must therefore act within cycle E + 13, one cycle after the last merge,
-on the write-back registers of all four banks and on the pushes of both halves of the
-decision store. Issue of the next codeword begins after the verdict. A converged codeword
+push. The verdict must therefore be formed in cycle E + 13, one cycle after the last
+merge, in time to keep the first speculative column out of the write-back registers of
+all four banks at the end of that cycle and to stop its push into both halves of the
+decision store in E + 14. Issue of the next codeword begins after the verdict. A converged codeword
 thus costs its iterations and about 14 cycles of killed issue.
 
 On the last allowed iteration (it = LIMIT) nothing is speculated, and the next codeword's
@@ -451,12 +452,12 @@ decoded.
 Clocks
 ======
 
-======== ================= ===================================================
-Clock    Period            Domain
-======== ================= ===================================================
-core_clk 943 ps (1.06 GHz)  every unit except ``ahb_regs``
-fab_clk  2.5 ns (400 MHz)   ``ahb_regs`` (about 1,000 flops)
-======== ================= ===================================================
+========  =================  ====================================
+Clock     Period             Domain
+========  =================  ====================================
+core_clk  943 ps (1.06 GHz)  every unit except ``ahb_regs``
+fab_clk   2.5 ns (400 MHz)   ``ahb_regs`` (about 1,000 flops)
+========  =================  ====================================
 
 The two clocks are asynchronous. In mode shift both run at 10 ns with scan_en at 1. Every
 clock gate is a ``clock_gate`` wrapper of the kit's ICGx1 cell with its test enable on
@@ -470,7 +471,7 @@ which asserts asynchronously and releases on the second rising edge of its clock
 synchronized reset acts synchronously in its domain. Each reset must be held low for at
 least 4 cycles of its own clock, with both clocks running. The clear needs one edge of the
 synchronized reset, and the minimum leaves margin for an assertion that falls close to an
-edge. The testbench applies each reset at this length.
+edge. Verification applies each reset at exactly this length, alone and together.
 
 .. list-table::
    :header-rows: 1
