@@ -193,8 +193,8 @@ and the RTL change together.
 
 Step 4 combines an offset in the check domain with the permutation by the inverse
 coefficient into the variable domain, in one lookup. The offset beta + h * z_old is the
-element that the other columns must supply while the column keeps z_old. It includes
-h * z_old because beta still holds the column's own term from the previous iteration.
+syndrome of the check without the column's own term, which beta still holds from the
+previous iteration.
 
 In the first iteration of a codeword, R(x) = 0 for both checks, and neither the old copy
 nor z_old is used.
