@@ -368,9 +368,10 @@ Every live column pushes z_new in cycle 14, and the block drops its oldest entry
 columns of a slot push once per iteration in offset order, so the entry that a push drops
 is the same column's decision from the previous iteration.
 
-z_old is read at issue, while the columns ahead of it have not yet pushed. Its depth,
-counted from the oldest entry, is the number of live columns of the same slot and unit
-still in flight ahead of it (0 to 14). The count covers bubbles, and the repeated slot at
+At issue the columns ahead of a column have not all pushed, and its z_old lies at a depth,
+counted from the oldest entry, equal to the number of live columns of the same slot and
+unit still in flight ahead of it (0 to 14). A read taken a cycle or two later must allow
+for the pushes in between. The count covers bubbles, and the repeated slot at
 an iteration boundary, where columns of both iterations are in flight. A fixed tap would
 read a wrong decision in both cases.
 
