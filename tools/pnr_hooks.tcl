@@ -1,0 +1,3 @@
+proc hook_tracks {} {
+  align_tracks
+}
