@@ -70,4 +70,13 @@ build channel_tb_one_unit channel_tb -GUNITS=1 $channel
 pass channel_tb_one_unit channel_tb
 refuse channel_tb_one_unit channel_tb +collide=2
 
+formatter="tests/unit/output_formatter_tb.sv rtl/output_formatter.sv rtl/sync_bit.sv"
+build output_formatter_tb output_formatter_tb $formatter
+pass output_formatter_tb output_formatter_tb +ready=5
+pass output_formatter_tb output_formatter_tb +ready=60
+pass output_formatter_tb output_formatter_tb +ready=100
+build output_formatter_tb_one_unit output_formatter_tb -GUNITS=1 $formatter
+pass output_formatter_tb_one_unit output_formatter_tb +ready=5
+pass output_formatter_tb_one_unit output_formatter_tb +ready=100
+
 exit $status
