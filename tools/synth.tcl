@@ -37,4 +37,4 @@ synthesize -stages $out/stages
 report_results > $out/synth.rpt
 report_cell_usage > $out/cells.rpt
 report_checks -path_count 20 > $out/paths.rpt
-write_netlist $out/synth.v
+write_netlist $::env(SYNTH_NETLIST)
