@@ -1,0 +1,63 @@
+TOP := ldpc_decoder
+BUILD_DIR ?= build/layout
+SYNTH_DIR ?= build/synth
+FUNC_SDC := constraints/func.sdc
+MACROS := fakeregfile_64x64 fakeram_256x128
+
+include tools/tools.mk
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+VT_LIST ?= $(SYNTH_VT)
+export BUILD_DIR THREADS VT_LIST NETLIST PNR_HOOKS
+
+.PHONY: synth floorplan place check-floorplan trial-route clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(NETLIST)
+floorplan: $(BUILD_DIR)/4_grid.odb
+place: $(BUILD_DIR)/9_repair_timing.odb
+
+# a stage reruns only when the content of its inputs changes
+define content_sum
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/$(TOP).sum: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
+	$(content_sum)
+
+$(NETLIST): $(SYNTH_DIR)/$(TOP).sum
+	$(SYNTH) > $(SYNTH_DIR)/$(TOP).log 2>&1 || { tail -20 $(SYNTH_DIR)/$(TOP).log; exit 1; }
+
+stage_script = flow/$(subst $(firstword $(subst _, ,$(1)))_,,$(1)).tcl
+
+define stage_rule
+$(BUILD_DIR)/$(1).sum: flow/settings.tcl $(call stage_script,$(1)) $(FUNC_SDC) $(PNR_HOOKS) tools/tools.mk $(2) FORCE
+	$$(content_sum)
+
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sum
+	$$(PNR) $(call stage_script,$(1)) > $(BUILD_DIR)/$(1).log 2>&1 || { tail -20 $(BUILD_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage_rule,1_floorplan,$(NETLIST)))
+$(eval $(call stage_rule,2_macros,$(BUILD_DIR)/1_floorplan.odb))
+$(eval $(call stage_rule,3_pins,$(BUILD_DIR)/2_macros.odb))
+$(eval $(call stage_rule,4_grid,$(BUILD_DIR)/3_pins.odb))
+$(eval $(call stage_rule,5_scan_swap,$(BUILD_DIR)/4_grid.odb))
+$(eval $(call stage_rule,6_global_place,$(BUILD_DIR)/5_scan_swap.odb))
+$(eval $(call stage_rule,7_scan_stitch,$(BUILD_DIR)/6_global_place.odb))
+$(eval $(call stage_rule,8_detail_place,$(BUILD_DIR)/7_scan_stitch.odb))
+$(eval $(call stage_rule,9_repair_timing,$(BUILD_DIR)/8_detail_place.odb))
+
+check-floorplan: $(BUILD_DIR)/1_floorplan.odb $(BUILD_DIR)/9_repair_timing.odb
+	CHECK_DB=$(BUILD_DIR)/1_floorplan.odb CHECK_PART=floorplan $(PNR) scripts/check_floorplan.tcl
+	CHECK_DB=$(BUILD_DIR)/9_repair_timing.odb CHECK_PART=placement $(PNR) scripts/check_floorplan.tcl
+
+trial-route: $(BUILD_DIR)/9_repair_timing.odb
+	CHECK_DB=$(BUILD_DIR)/9_repair_timing.odb $(PNR) scripts/trial_route.tcl > $(BUILD_DIR)/trial_route.log 2>&1 || { tail -20 $(BUILD_DIR)/trial_route.log; exit 1; }
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,55 @@
+source flow/settings.tcl
+read_stage 3_pins
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_ux [expr {double([$die xMax]) / $dbu}]
+set die_uy [expr {double([$die yMax]) / $dbu}]
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+
+# flash-channel buses of the top
+# every third M7 track of the outline is obstructed in groups, for buses that the top runs over the block
+set bus_track [$block findTrackGrid [[ord::get_db_tech] findLayer $bus_layer]]
+set bus_pitch [expr {double([lindex [$bus_track getGridX] 1] - [lindex [$bus_track getGridX] 0]) / $dbu}]
+set window_start [expr {double([lindex [$bus_track getGridX] 0]) / $dbu - $bus_pitch / 2}]
+set bus_period [expr {round($bus_stripe_tracks / $bus_share) * $bus_pitch}]
+set bus_width [expr {$bus_stripe_tracks * $bus_pitch}]
+set window_width [expr {$bus_period - $bus_width}]
+for {set x [expr {$window_start + $window_width}]} {$x < $die_ux} {set x [expr {$x + $bus_period}]} {
+  create_obstruction -layer $bus_layer -region [list $x 0 [expr {min($x + $bus_width, $die_ux)}] $die_uy]
+}
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# straps of M9 stand in the windows between buses, VDD and VSS in turn, so the via stacks keep clear of the buses
+# M8 carries no straps, because a strap over the rails cuts the stacks of the rails beneath it
+set window [expr {ceil(($core_lx - $window_start) / $bus_period)}]
+set strap_offset [expr {$window_start + $window * $bus_period + $window_width / 2 - $core_lx}]
+set strap_spacing [expr {$bus_period - $strap_width}]
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
+  -pitch [expr {2 * $bus_period}] -offset $strap_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
+
+# macro grids
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo $macro_halo
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+save_stage 4_grid

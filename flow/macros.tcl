@@ -1,0 +1,112 @@
+source flow/settings.tcl
+read_stage 1_floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+set middle_y [expr {($core_ly + $core_uy) / 2}]
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+proc snap {value grid} {
+  expr {$grid * floor($value / $grid + 0.5)}
+}
+
+proc snap_up {value grid} {
+  expr {$grid * ceil($value / $grid - 1e-6)}
+}
+
+proc size_of {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# a facing pair has the first macro mirrored, so both pin edges face the logic between them
+proc place_pair {pair left_x bottom_y gap} {
+  lassign $pair west east
+  lassign [size_of $west] width height
+  set y [snap $bottom_y $::macro_grid_y]
+  set x_west [snap_up $left_x $::macro_grid_x]
+  set x_east [snap_up [expr {$x_west + $width + $gap}] $::macro_grid_x]
+  place_macro -macro_name [$west getName] -location [list $x_west $y] -orientation MY -exact
+  place_macro -macro_name [$east getName] -location [list $x_east $y] -orientation R0 -exact
+  $west setPlacementStatus FIRM
+  $east setPlacementStatus FIRM
+  list $x_west [expr {$x_east + $width}]
+}
+
+# pair bank macros by their shared read address
+proc bank_pairs {macros} {
+  set groups [dict create]
+  foreach inst $macros {
+    set net [[$inst findITerm {raddr_in[0]}] getNet]
+    dict lappend groups [expr {$net eq "NULL" ? [$inst getName] : [$net getName]}] $inst
+  }
+  set pairs [dict values $groups]
+  if {[llength $pairs] != [llength $macros] / 2 || [lsearch -not [lmap pair $pairs { llength $pair }] 2] >= 0} {
+    puts "macros: bank pairs taken by name order"
+    set pairs {}
+    foreach {first second} $macros {
+      lappend pairs [list $first $second]
+    }
+  }
+  lsort -command {apply {{a b} {string compare [[lindex $a 0] getName] [[lindex $b 0] getName]}}} $pairs
+}
+
+# channel macros at mid-west with the loader between them
+set channel [macros_of fakeram_256x128]
+lassign [size_of [lindex $channel 0]] channel_width channel_height
+lassign [place_pair $channel $core_lx [expr {$middle_y - $channel_height / 2}] $channel_gap] channel_lx channel_ux
+
+# bank pairs back to back in a band across mid-height, east of the channel pair
+# the width left over goes to both ends of the band, or all to the east end where half would make rows too short for taps
+set banks [bank_pairs [macros_of fakeregfile_64x64]]
+lassign [size_of [lindex $banks 0 0]] bank_width bank_height
+set pair_width [expr {2 * $bank_width + $bank_gap}]
+set left_over [expr {$core_ux - $channel_ux - [llength $banks] * $pair_width}]
+if {$left_over < 0} {
+  error "macros: the bank band needs [expr {-$left_over}] um more core width"
+}
+set west_space [expr {$left_over / 2 < $min_row_piece ? 0.0 : $left_over / 2}]
+set x [expr {$channel_ux + $west_space}]
+foreach pair $banks {
+  lassign [place_pair $pair $x [expr {$middle_y - $bank_height / 2}] $bank_gap] pair_lx x
+}
+puts [format "macros: %d channel, %d bank pairs, %.1f um west and %.1f um east of the band" \
+  [llength $channel] [llength $banks] $west_space [expr {$core_ux - $x}]]
+
+# halos and pin strips
+# rows stop short of each macro, and a thin strip beside the pin edge, clear of the endcaps, is held at low density so hold buffers find room after the tree
+foreach inst [concat $channel {*}$banks] {
+  set box [$inst getBBox]
+  set lx [expr {double([$box xMin]) / $dbu}]
+  set ux [expr {double([$box xMax]) / $dbu}]
+  set ly [expr {double([$box yMin]) / $dbu}]
+  set uy [expr {double([$box yMax]) / $dbu}]
+  set near [expr {$macro_halo + $endcap_room}]
+  if {[$inst getOrient] eq "MY"} {
+    set strip [list [expr {$ux + $near}] $ly [expr {$ux + $near + $pin_strip_width}] $uy]
+  } else {
+    set strip [list [expr {$lx - $near - $pin_strip_width}] $ly [expr {$lx - $near}] $uy]
+  }
+  create_blockage -region $strip -max_density $pin_strip_density
+}
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+save_stage 2_macros

@@ -1,0 +1,111 @@
+set top ldpc_decoder
+set build $::env(BUILD_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(THREADS)
+
+# libraries
+set vt_list $::env(VT_LIST)
+set macro_masters {fakeregfile_64x64 fakeram_256x128}
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt $vt_list { string cat $platform/lef/asap7sc7p5t_28_ [string map {SLVT SL LVT L RVT R} $vt] _1x_220121a.lef }]
+set macro_lefs [lmap macro $macro_masters { string cat $platform/lef/ $macro .lef }]
+set slow_libs {}
+foreach vt $vt_list {
+  foreach group {INVBUF SIMPLE AO OA} {
+    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+  }
+  lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro $macro_masters {
+  lappend slow_libs $platform/lib/NLDM/$macro.lib
+}
+set func_sdc constraints/func.sdc
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHLx* DLLx* ICGx2p67DC* ICGx4DC* ICGx5p33DC* ICGx6p67DC* ICGx8DC*}
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set target_utilization 0.46
+set aspect_ratio 1.4
+set core_margin 1.080
+set frozen_core_size {}
+
+# macros
+set macro_grid_x 0.432
+set macro_grid_y 2.160
+set channel_gap 20.0
+set bank_gap 20.0
+set macro_halo 2.0
+set min_row_piece 18.0
+set pin_strip_width 3.0
+set endcap_room 0.216
+set pin_strip_density 30
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set pin_hor_layers {M4}
+set pin_ver_layers {M5}
+set sd_pin_layer M6
+set scan_pin_layer M5
+
+# power grid and layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set bus_layer M7
+set bus_share [expr {1.0 / 3}]
+set bus_stripe_tracks 16
+set strap_width 1.6
+
+# scan
+set core_chains 38
+set fab_chains 2
+set chain_limit 800
+set chain_plan 700
+set scan_master_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# placement
+set place_density 0.60
+
+proc run_hook {name} {
+  if {[info procs ::hook_$name] ne ""} {
+    ::hook_$name
+  }
+}
+
+proc read_libraries {} {
+  foreach lef [list $::tech_lef {*}$::cell_lefs {*}$::macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc set_rc {} {
+  source $::platform/setRC.tcl
+  # the platform gives M8 and M9 no resistance, which stops drop analysis, so the extraction rules' values go in
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.6e-01
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.6e-01
+}
+
+proc read_stage {stage} {
+  read_libraries
+  read_db $::build/$stage.odb
+  read_sdc $::func_sdc
+  # scan enable is left free in layout, so that its tree is built and the shift paths get hold repair
+  unset_case_analysis [get_ports scan_en]
+  set_rc
+  set_dont_use $::dont_use_cells
+  run_hook read
+}
+
+proc save_stage {stage} {
+  write_db $::build/$stage.odb
+  write_def $::build/$stage.def
+}
+
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
