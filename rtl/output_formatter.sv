@@ -28,9 +28,9 @@ module output_formatter #(
   localparam int ENTRIES = 16;
   localparam int SLOT_BEATS = 8;
 
-  logic [COLUMN_UNITS-1:0]       in_valid;
-  logic [COLUMN_UNITS-1:0][3:0]  in_entry;
-  logic [COLUMN_UNITS-1:0][3:0]  in_position;
+  logic [COLUMN_UNITS-1:0][3:0]  pop_entry;
+  logic [COLUMN_UNITS-1:0]       pop_closes;
+  logic [COLUMN_UNITS-1:0][14:0] place;
   logic [COLUMN_UNITS-1:0][3:0]  in_symbol;
   logic [COLUMN_UNITS-1:0][59:0] partial;
 
@@ -42,8 +42,12 @@ module output_formatter #(
   logic                          output_valid;
   logic [6:0]                    read_count;
   logic                          status_phase;
-  logic [3:0]                    read_entry;
-  logic                          load;
+  logic [ENTRIES-1:0]            read_select;
+  logic [63:0]                   head_beat;
+  logic                          skid_valid;
+  logic [64:0]                   skid_beat;
+  logic [64:0]                   next_beat;
+  logic                          output_free;
   logic                          send_data;
   logic                          send_status;
   logic [4:0]                    reserved;
@@ -61,37 +65,40 @@ module output_formatter #(
   logic [1:0]                    ack_sync;
   logic [1:0]                    raise;
 
-  // decisions in, registered
+  // Data beat b goes to entry b mod 16 = {column[1:0], t[5:4]}. With two units, entries
+  // with bit 2 set hold odd block columns and are written by unit B only. Symbol places
+  // and entry writes are decoded as the decisions come in.
+  always_comb begin
+    for (int u = 0; u < COLUMN_UNITS; u++) begin
+      pop_entry[u] = {pop_col[6*u +: 2], pop_t[6*u+4 +: 2]};
+      pop_closes[u] = pop_valid[u] && pop_t[6*u +: 4] == 4'd15;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid <= '0;
+      place <= '0;
+      fill <= '0;
     end else begin
-      in_valid <= pop_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int u = 0; u < COLUMN_UNITS; u++) begin
-      in_entry[u] <= {pop_col[6*u +: 2], pop_t[6*u+4 +: 2]};
-      in_position[u] <= pop_t[6*u +: 4];
-      in_symbol[u] <= pop_sym[4*u +: 4];
-    end
-  end
-
-  // Data beat b goes to entry b mod 16 = {column[1:0], t[5:4]}. With two units, entries
-  // with bit 2 set hold odd block columns and are written by unit B only.
-  always_ff @(posedge clk) begin
-    for (int u = 0; u < COLUMN_UNITS; u++) begin
-      if (in_valid[u] && in_position[u] != 4'd15) begin
-        partial[u][4*in_position[u] +: 4] <= in_symbol[u];
+      for (int u = 0; u < COLUMN_UNITS; u++) begin
+        for (int k = 0; k < 15; k++) begin
+          place[u][k] <= pop_valid[u] && pop_t[6*u +: 4] == 4'(k);
+        end
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        fill[e] <= pop_closes[e / 4 % COLUMN_UNITS] && pop_entry[e / 4 % COLUMN_UNITS] == 4'(e);
       end
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      fill[e] = in_valid[e / 4 % COLUMN_UNITS] && in_position[e / 4 % COLUMN_UNITS] == 4'd15
-             && in_entry[e / 4 % COLUMN_UNITS] == 4'(e);
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < COLUMN_UNITS; u++) begin
+      in_symbol[u] <= pop_sym[4*u +: 4];
+      for (int k = 0; k < 15; k++) begin
+        if (place[u][k]) begin
+          partial[u][4*k +: 4] <= in_symbol[u];
+        end
+      end
     end
   end
 
@@ -103,43 +110,61 @@ module output_formatter #(
     end
   end
 
-  // output register and read order, no beat offered in reset
+  // Buffer reads wait only on the skid register, so dec_ready loads the output
+  // register alone. The read pointer is one-hot to keep the wide read mux shallow.
+  // No beat is offered in reset.
   assign dec_valid = output_valid & rst_n;
-  assign read_entry = read_count[3:0];
-  assign load = ~dec_valid | dec_ready;
-  assign send_data = load & ~status_phase & filled[read_entry];
-  assign send_status = load & status_phase & status_count != 2'd0;
-  assign drain = {{(ENTRIES-1){1'b0}}, send_data} << read_entry;
+  assign send_data = ~skid_valid & ~status_phase & |(filled & read_select);
+  assign send_status = ~skid_valid & status_phase & status_count != 2'd0;
+  assign drain = read_select & {ENTRIES{send_data}};
   assign head_status = held_status[status_head];
+
+  always_comb begin
+    head_beat = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      head_beat = head_beat | (beats[e] & {64{read_select[e]}});
+    end
+  end
+
+  assign next_beat = ~status_phase ? {1'b0, head_beat}
+                   : {1'b1, 39'd0, head_status[14:6], 7'd0, head_status[5], 3'd0, head_status[4:0]};
+  assign output_free = ~output_valid | dec_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filled <= '0;
+      read_select <= {{(ENTRIES-1){1'b0}}, 1'b1};
       read_count <= '0;
       status_phase <= 1'b0;
       output_valid <= 1'b0;
+      skid_valid <= 1'b0;
       dec_last <= 1'b0;
     end else begin
       filled <= (filled & ~drain) | fill;
       if (send_data) begin
+        read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
         read_count <= read_count + 1'b1;
         status_phase <= read_count == 7'd127;
       end
       if (send_status) begin
         status_phase <= 1'b0;
       end
-      if (load) begin
-        output_valid <= send_data | send_status;
-        dec_last <= send_status;
+      if (output_free) begin
+        output_valid <= skid_valid | send_data | send_status;
+        skid_valid <= 1'b0;
+        dec_last <= skid_valid ? skid_beat[64] : next_beat[64];
+      end else if (send_data || send_status) begin
+        skid_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send_data) begin
-      dec_data <= beats[read_entry];
-    end else if (send_status) begin
-      dec_data <= {39'd0, head_status[14:6], 7'd0, head_status[5], 3'd0, head_status[4:0]};
+    if (output_free) begin
+      dec_data <= skid_valid ? skid_beat[63:0] : next_beat[63:0];
+    end
+    if (!skid_valid) begin
+      skid_beat <= next_beat;
     end
   end
 
