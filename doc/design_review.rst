@@ -101,7 +101,7 @@ the ldpc_decoder specification. Bench runs are named by their test (test=NAME).
        so every correct column of the check reads extra(beta) = 31 for its own symbol and
        flips.
      - serious
-     - An element with no candidate reads min(31, r_3 + K_MISSING), with K_MISSING = 2.
+     - An element with no candidate reads min(31, r_3 + K_MISSING), with K_MISSING = 1.
      - The model's test of that case (test_single_error_among_ties) and test=ties
    * - S2
      - IN_USE was cleared when codeword k's output was done while k + 1 was still in

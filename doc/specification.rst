@@ -178,7 +178,7 @@ the column at that check.
    every valid entry with e_k = y, and max(r_j, r_k) of every pair j < k of valid entries
    with s_j different from s_k and e_j ^ e_k = y. extra(y) is the least candidate.
 3. An element with no candidate reads min(31, r_3 + K_MISSING), where r_3 is the
-   reliability of stored entry 3 whether or not that entry is valid, and K_MISSING = 2.
+   reliability of stored entry 3 whether or not that entry is valid, and K_MISSING = 1.
 4. The message is R(x) = extra(h * (x ^ z_old) ^ beta) for x = 0 to 15, where z_old is
    the column's decision from the previous iteration.
 
@@ -190,6 +190,45 @@ reliability. A value of 31 there lets one wrong bit among equal LLRs flip its co
 neighbours (ldpc_decoder design review, row S1). K_MISSING is a package constant and can
 be retuned from error-rate runs of the model, in which case the model, the test vectors
 and the RTL change together.
+
+The margin was chosen from the model's error-rate run (``python3 model/error_rate.py``,
+100 codewords a level, LIMIT 10, channel scale 4). Each cell gives the frame error rate and
+the mean number of iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eb/N0
+     - K_MISSING 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - missing reads 31
+   * - 4.5 dB
+     - 0.73 / 9.59
+     - 0.23 / 8.35
+     - 0.99 / 9.98
+     - 1.00 / 10
+     - 1.00 / 10
+     - 1.00 / 10
+   * - 5.0 dB
+     - 0.23 / 7.21
+     - 0.01 / 5.73
+     - 0.33 / 8.55
+     - 1.00 / 10
+     - 1.00 / 10
+     - 1.00 / 10
+   * - 5.5 dB
+     - 0.04 / 4.58
+     - 0.00 / 3.98
+     - 0.00 / 5.18
+     - 0.81 / 9.65
+     - 1.00 / 10
+     - 1.00 / 10
+
+K_MISSING = 1 gains about 0.5 dB over 2. A failing codeword tends to get worse from one
+iteration to the next, because four kept entries cannot hold every correction.
 
 Step 4 combines an offset in the check domain with the permutation by the inverse
 coefficient into the variable domain, in one lookup. The offset beta + h * z_old is the

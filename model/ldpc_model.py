@@ -10,7 +10,7 @@ for _name in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
 import numpy as np
 
 POLY = 0x13
-K_MISSING = 2
+K_MISSING = 1
 REL_MAX = 31
 
 BLOCK_COLUMNS = 36

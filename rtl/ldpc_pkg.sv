@@ -51,7 +51,7 @@ package ldpc_pkg;
 
   // column unit
   localparam int CU_LATENCY = 9;
-  localparam int K_MISSING = 2;
+  localparam int K_MISSING = 1;
 
   // field inverse, 0 maps to 0
   function automatic logic [3:0] gf_inv(input logic [3:0] a);
