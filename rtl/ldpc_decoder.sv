@@ -241,6 +241,7 @@ module ldpc_decoder
     .unit_h0(unit_h0),
     .unit_h1(unit_h1),
     .space_ok(space_ok),
+    .status_sent(dec_valid && dec_ready && dec_last),
     .slot_start(slot_start),
     .status_valid(status_valid),
     .status(status)

@@ -46,6 +46,7 @@ module sequencer
   output logic [COLUMN_UNITS*4-1:0] unit_h1,
 
   input  logic                      space_ok,
+  input  logic                      status_sent,
   output logic                      slot_start,
   output logic                      status_valid,
   output logic [63:0]               status
@@ -154,6 +155,7 @@ module sequencer
   logic [2:0]                           failing_add;
   logic [4:0]                           verdict_iter;
   logic                                 verdict_last;
+  logic [1:0]                           statuses_held;
   logic                                 busy;
 
   // next codeword, else an output-only pass for the one just decoded
@@ -551,9 +553,18 @@ module sequencer
     end
   end
 
-  // idle once nothing is issued, planned, pending or in flight
+  // status words not yet sent by the formatter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      statuses_held <= '0;
+    end else begin
+      statuses_held <= statuses_held + 2'(status_valid) - 2'(status_sent);
+    end
+  end
+
+  // idle once nothing is issued, planned, in flight or waiting to be sent
   always_comb begin
-    busy = run || nxt.valid || out_pending || iss.live;
+    busy = run || nxt.valid || out_pending || iss.live || statuses_held != 2'd0;
     for (int s = 1; s <= VERDICT; s++) begin
       busy = busy || stage[s].live;
     end

@@ -1,0 +1,44 @@
+{
+  "top": "ldpc_decoder",
+  "files": [
+    "rtl/ldpc_pkg.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_64x64_1r1w.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/channel_loader.sv",
+    "rtl/channel_buffer.sv",
+    "rtl/symbol_select.sv",
+    "rtl/intrinsic.sv",
+    "rtl/extra_column.sv",
+    "rtl/field_permute.sv",
+    "rtl/argmin16.sv",
+    "rtl/smallest_four.sv",
+    "rtl/column_unit.sv",
+    "rtl/check_bank.sv",
+    "rtl/check_crossbar.sv",
+    "rtl/decision_store.sv",
+    "rtl/output_formatter.sv",
+    "rtl/sequencer.sv",
+    "rtl/ldpc_decoder.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "fab_clk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "fab_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/ldpc_model.py",
+  "macros": ["fakeregfile_64x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
