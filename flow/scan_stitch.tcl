@@ -91,7 +91,8 @@ foreach chain $chains {
   # a chain must not end on a synchronizer's first stage, so such a flop moves up the chain
   set last [expr {[llength $chain] - 1}]
   while {$last > 0 && [lsearch -exact $first_stages [lindex $chain $last]] >= 0} {
-    set chain [lreplace $chain $last - 1 $last [lindex $chain $last] [lindex $chain $last-1]]
+    set before [expr {$last - 1}]
+    set chain [lreplace $chain $before $last [lindex $chain $last] [lindex $chain $before]]
     incr last -1
   }
 

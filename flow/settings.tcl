@@ -94,8 +94,10 @@ proc read_stage {stage} {
   read_libraries
   read_db $::build/$stage.odb
   read_sdc $::func_sdc
-  # scan enable is left free in layout, so that its tree is built and the shift paths get hold repair
+  # scan enable is left free in layout and timed on both clocks, so that its tree is built and the shift paths get hold repair
   unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock core_clk 0 [get_ports scan_en]
+  set_input_delay -clock fab_clk 0 -add_delay [get_ports scan_en]
   set_rc
   set_dont_use $::dont_use_cells
   run_hook read
