@@ -1,0 +1,6 @@
+run,stage,wns_core_ps,tns_core_ps,wns_fab_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,record
+grid_misaligned,grid,,,,,,,,,grid_windows.rst
+grid_with_m8,grid,,,,,,,,,grid_windows.rst
+place_scan_ports,place,56.0,0.0,,,,,,,early_scan_crossing.rst
+place_1,place,41.6,0.0,429.6,,0,,12669,51.4,first_placement.rst
+place_1_rotated_macro,trial route,,,,,,,,,pin_access.rst
