@@ -11,12 +11,13 @@ NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 VT_LIST ?= $(SYNTH_VT)
 export BUILD_DIR THREADS VT_LIST NETLIST PNR_HOOKS
 
-.PHONY: synth floorplan place check-floorplan trial-route clean FORCE
+.PHONY: synth floorplan place cts check-floorplan trial-route clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/4_grid.odb
 place: $(BUILD_DIR)/9_repair_timing.odb
+cts: $(BUILD_DIR)/10_clock_tree.odb
 
 # a stage reruns only when the content of its inputs changes
 define content_sum
@@ -51,6 +52,7 @@ $(eval $(call stage_rule,6_global_place,$(BUILD_DIR)/5_scan_swap.odb))
 $(eval $(call stage_rule,7_scan_stitch,$(BUILD_DIR)/6_global_place.odb))
 $(eval $(call stage_rule,8_detail_place,$(BUILD_DIR)/7_scan_stitch.odb))
 $(eval $(call stage_rule,9_repair_timing,$(BUILD_DIR)/8_detail_place.odb))
+$(eval $(call stage_rule,10_clock_tree,$(BUILD_DIR)/9_repair_timing.odb))
 
 check-floorplan: $(BUILD_DIR)/1_floorplan.odb $(BUILD_DIR)/9_repair_timing.odb
 	CHECK_DB=$(BUILD_DIR)/1_floorplan.odb CHECK_PART=floorplan $(PNR) scripts/check_floorplan.tcl

@@ -3,7 +3,7 @@ source flow/settings.tcl
 read_libraries
 read_verilog $::env(NETLIST)
 link_design $top
-read_sdc $func_sdc
+read_constraints
 set_rc
 
 # core size from the synthesized area

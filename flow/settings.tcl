@@ -9,16 +9,8 @@ set macro_masters {fakeregfile_64x64 fakeram_256x128}
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt $vt_list { string cat $platform/lef/asap7sc7p5t_28_ [string map {SLVT SL LVT L RVT R} $vt] _1x_220121a.lef }]
 set macro_lefs [lmap macro $macro_masters { string cat $platform/lef/ $macro .lef }]
-set slow_libs {}
-foreach vt $vt_list {
-  foreach group {INVBUF SIMPLE AO OA} {
-    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
-  }
-  lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-foreach macro $macro_masters {
-  lappend slow_libs $platform/lib/NLDM/$macro.lib
-}
+set lib_dates {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123}
+set corner_tags {slow SS fast FF}
 set func_sdc constraints/func.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHLx* DLLx* ICGx2p67DC* ICGx4DC* ICGx5p33DC* ICGx6p67DC* ICGx8DC*}
 
@@ -68,19 +60,58 @@ set scan_master_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # placement
 set place_density 0.60
 
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_skew 30
+set hold_margin 5
+
 proc run_hook {name} {
   if {[info procs ::hook_$name] ne ""} {
     ::hook_$name
   }
 }
 
-proc read_libraries {} {
+proc corner_libs {corner} {
+  set libs {}
+  set tag [dict get $::corner_tags $corner]
+  foreach vt $::vt_list {
+    dict for {group date} $::lib_dates {
+      set name $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib
+      lappend libs [expr {[file exists $name] ? $name : "$name.gz"}]
+    }
+  }
+  foreach macro $::macro_masters {
+    lappend libs $::platform/lib/NLDM/$macro.lib
+  }
+  return $libs
+}
+
+proc read_libraries {{corners slow}} {
   foreach lef [list $::tech_lef {*}$::cell_lefs {*}$::macro_lefs] {
     read_lef $lef
   }
-  foreach lib $::slow_libs {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [corner_libs $corners] {
+      read_liberty $lib
+    }
+    return
   }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::func_sdc
+  # scan enable is left free in layout and timed on both clocks, so that its tree is built and the shift paths get hold repair
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock core_clk 0 [get_ports scan_en]
+  set_input_delay -clock fab_clk 0 -add_delay [get_ports scan_en]
 }
 
 proc set_rc {} {
@@ -90,14 +121,10 @@ proc set_rc {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.6e-01
 }
 
-proc read_stage {stage} {
-  read_libraries
+proc read_stage {stage {corners slow}} {
+  read_libraries $corners
   read_db $::build/$stage.odb
-  read_sdc $::func_sdc
-  # scan enable is left free in layout and timed on both clocks, so that its tree is built and the shift paths get hold repair
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay -clock core_clk 0 [get_ports scan_en]
-  set_input_delay -clock fab_clk 0 -add_delay [get_ports scan_en]
+  read_constraints
   set_rc
   set_dont_use $::dont_use_cells
   run_hook read
