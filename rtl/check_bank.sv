@@ -43,7 +43,10 @@ module check_bank
   logic [COPY_W-1:0]      wb_data;
 
   logic [LAST:0]          hit;
-  logic [COPY_W-1:0]      start_copy;
+  logic [3:0][ENTRY_W-1:0] added;
+  logic [15:0]            ahead_carried;
+  logic [15:0]            ahead_written;
+  logic [15:0]            ahead;
   logic [COPY_W-1:0]      merge_in;
   logic [COPY_W-1:0]      merged;
   logic                   stale_old;
@@ -116,10 +119,27 @@ module check_bank
   // last complete copy
   assign old_copy = read_word[!sel[2]];
 
-  // merge, with the write-back of the column just ahead taken directly
-  assign start_copy = hit[LAST] ? wb_data : carried[LAST];
-  assign merge_in = merge_first ? EMPTY_COPY : start_copy;
-  assign merged = merge_copy(merge_in, merge_dev, merge_slot, merge_syn);
+  // Merge, with the write-back of the column just ahead taken directly. Both candidate
+  // copies are compared with the new entries before the match is known, to keep the
+  // one-cycle merge loop short.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      added[i] = {merge_slot, merge_dev[DEV_W*i +: DEV_W]};
+    end
+    ahead_carried = sorts_ahead(carried[LAST], added);
+    ahead_written = sorts_ahead(wb_data, added);
+    if (merge_first) begin
+      merge_in = EMPTY_COPY;
+      ahead = '0;
+    end else if (hit[LAST]) begin
+      merge_in = wb_data;
+      ahead = ahead_written;
+    end else begin
+      merge_in = carried[LAST];
+      ahead = ahead_carried;
+    end
+    merged = merge_copy(merge_in, added, ahead, merge_syn);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,45 +162,51 @@ module check_bank
     return {entry[4:0], entry[13:9], entry[8:5]};
   endfunction
 
+  // bit 4i + j: entry i of the copy sorts ahead of new entry j
+  function automatic logic [15:0] sorts_ahead(
+    input logic [COPY_W-1:0]              copy,
+    input logic [3:0][ENTRY_W-1:0]        entries
+  );
+    logic [15:0] result;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        result[4*i+j] = entry_key(copy[ENTRY_W*i +: ENTRY_W]) < entry_key(entries[j]);
+      end
+    end
+    return result;
+  endfunction
+
   // Four smallest of the copy's four entries and the column's four, both lists sorted.
   // Keys never tie across the lists because the copy holds no entry of this slot.
   function automatic logic [COPY_W-1:0] merge_copy(
-    input logic [COPY_W-1:0]  copy,
-    input logic [4*DEV_W-1:0] dev,
-    input logic [4:0]         slot,
-    input logic [3:0]         syn
+    input logic [COPY_W-1:0]       copy,
+    input logic [3:0][ENTRY_W-1:0] entries,
+    input logic [15:0]             order,
+    input logic [3:0]              syn
   );
     logic [3:0][ENTRY_W-1:0] kept;
-    logic [3:0][ENTRY_W-1:0] added;
-    logic [3:0][3:0]         ahead;
     logic [3:0][ENTRY_W-1:0] result;
     logic                    take;
     for (int i = 0; i < 4; i++) begin
       kept[i] = copy[ENTRY_W*i +: ENTRY_W];
-      added[i] = {slot, dev[DEV_W*i +: DEV_W]};
-    end
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        ahead[i][j] = entry_key(kept[i]) < entry_key(added[j]);
-      end
     end
 
     // ranks from the pairwise compares
     for (int k = 0; k < 4; k++) begin
       result[k] = '0;
       for (int i = 0; i <= k; i++) begin
-        take = ahead[i][k-i];
+        take = order[4*i+k-i];
         if (k > i) begin
-          take = take && !ahead[i][k-i-1];
+          take = take && !order[4*i+k-i-1];
         end
         result[k] = result[k] | (kept[i] & {ENTRY_W{take}});
       end
       for (int j = 0; j <= k; j++) begin
-        take = !ahead[k-j][j];
+        take = !order[4*(k-j)+j];
         if (k > j) begin
-          take = take && ahead[k-j-1][j];
+          take = take && order[4*(k-j-1)+j];
         end
-        result[k] = result[k] | (added[j] & {ENTRY_W{take}});
+        result[k] = result[k] | (entries[j] & {ENTRY_W{take}});
       end
     end
     return {4'd0, copy[59:56] ^ syn, result[3], result[2], result[1], result[0]};

@@ -32,7 +32,8 @@ module decision_store
   logic [PUSH:1][5:0]                   offset;
   logic [PUSH:1]                        pops;
 
-  logic [COLUMN_UNITS-1:0][3:0]         ahead;
+  logic [COLUMN_UNITS-1:0][PUSH-1:1]    same;
+  logic [COLUMN_UNITS-1:0][PUSH-1:1]    same1;
   logic [COLUMN_UNITS-1:0][3:0]         ahead1;
   logic [COLUMN_UNITS-1:0][3:0]         ahead2;
   logic [COLUMN_UNITS-1:0][5:0]         col1;
@@ -71,9 +72,12 @@ module decision_store
   // shallower for each column of its block column still ahead of it in the pipeline.
   always_comb begin
     for (int u = 0; u < COLUMN_UNITS; u++) begin
-      ahead[u] = '0;
       for (int s = 1; s < PUSH; s++) begin
-        ahead[u] = ahead[u] + 4'(live[u][s] && col[u][s] == issue_col[6*u +: 6]);
+        same[u][s] = live[u][s] && col[u][s] == issue_col[6*u +: 6];
+      end
+      ahead1[u] = '0;
+      for (int s = 1; s < PUSH; s++) begin
+        ahead1[u] = ahead1[u] + 4'(same1[u][s]);
       end
     end
   end
@@ -81,7 +85,7 @@ module decision_store
   // old decision: block in cycle 1, depth in cycle 2
   always_ff @(posedge clk) begin
     for (int u = 0; u < COLUMN_UNITS; u++) begin
-      ahead1[u] <= ahead[u];
+      same1[u] <= same[u];
       col1[u] <= issue_col[6*u +: 6];
       ahead2[u] <= ahead1[u];
       for (int d = 0; d < TAPS; d++) begin

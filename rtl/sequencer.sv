@@ -126,7 +126,11 @@ module sequencer
   logic [COLUMN_UNITS-1:0][5:0]         iss_col;
   stage_t                               iss;
 
-  logic [2:0]                           phase;
+  logic [4:0]                           load_slot;
+  logic [2:0]                           load_phase;
+  logic [1:0][1:0][5:0]                 slot_shift;
+  logic [1:0][1:0][3:0]                 slot_coef;
+  logic [1:0][1:0][1:0]                 slot_row;
   logic [COLUMN_UNITS-1:0][5:0]         column;
   logic [COLUMN_UNITS-1:0][1:0][1:0]    row;
   logic [COLUMN_UNITS-1:0][1:0][5:0]    check;
@@ -152,6 +156,7 @@ module sequencer
   // verdict
   logic [8:0]                           failing;
   logic [8:0]                           failing_now;
+  logic                                 converged;
   logic [2:0]                           failing_add;
   logic [4:0]                           verdict_iter;
   logic                                 verdict_last;
@@ -327,20 +332,32 @@ module sequencer
   assign core_ack = ack;
   assign core_in_use = in_use;
 
-  // ports of the columns about to issue
-  assign phase = 3'(cur.slot % 5'd6);
+  // Shifts, coefficients and block rows of the slot's two block columns, taken from the
+  // table once when the slot is loaded, off the path of every column. A start from idle
+  // is always at slot 0, which an empty plan holds too.
+  assign load_slot = nxt.slot;
+  assign load_phase = 3'(load_slot % 5'd6);
 
+  always_ff @(posedge clk) begin
+    if (start || (go && closing)) begin
+      for (int h = 0; h < 2; h++) begin
+        for (int i = 0; i < 2; i++) begin
+          slot_shift[h][i] <= table_flat[10*{load_slot, 1'(h), 1'(i)} +: 6];
+          slot_coef[h][i] <= table_flat[10*{load_slot, 1'(h), 1'(i)} + 6 +: 4];
+          slot_row[h][i] <= rows_of(1'(h), load_phase)[2*i +: 2];
+        end
+      end
+    end
+  end
+
+  // ports of the columns about to issue
   always_comb begin
     for (int u = 0; u < COLUMN_UNITS; u++) begin
-      logic [6:0] circulant;
-      logic [3:0] rows;
       column[u] = {cur.slot, COLUMN_UNITS == 1 ? half : 1'(u)};
-      rows = rows_of(column[u][0], phase);
       for (int i = 0; i < 2; i++) begin
-        circulant = {column[u], 1'(i)};
-        row[u][i] = rows[2*i +: 2];
-        check[u][i] = t + table_flat[10*circulant +: 6];
-        coef[u][i] = table_flat[10*circulant + 6 +: 4];
+        row[u][i] = slot_row[column[u][0]][i];
+        check[u][i] = t + slot_shift[column[u][0]][i];
+        coef[u][i] = slot_coef[column[u][0]][i];
       end
     end
   end
@@ -524,6 +541,7 @@ module sequencer
   // follows the write-back of its last column.
   assign failing_add = 3'(wb_nonzero[0]) + 3'(wb_nonzero[1]) + 3'(wb_nonzero[2]) + 3'(wb_nonzero[3]);
   assign failing_now = failing + 9'(failing_add);
+  assign converged = failing == 9'd0 && wb_nonzero == 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -545,10 +563,10 @@ module sequencer
       end else if (stage[VERDICT].decode && stage[VERDICT].last_slot) begin
         failing <= failing_now;
       end
-      kill <= stage[VERDICT].iter_end && failing_now == 9'd0 && !verdict_last;
-      status_valid <= stage[VERDICT].iter_end && (failing_now == 9'd0 || verdict_last);
+      kill <= stage[VERDICT].iter_end && converged && !verdict_last;
+      status_valid <= stage[VERDICT].iter_end && (converged || verdict_last);
       if (stage[VERDICT].iter_end) begin
-        status <= {39'd0, failing_now, 7'd0, failing_now == 9'd0, 3'd0, verdict_iter};
+        status <= {39'd0, failing_now, 7'd0, converged, 3'd0, verdict_iter};
       end
     end
   end
