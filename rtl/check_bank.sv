@@ -44,6 +44,7 @@ module check_bank
 
   logic [LAST:0]          hit;
   logic [3:0][ENTRY_W-1:0] added;
+  logic                   merge_hit;
   logic [15:0]            ahead_carried;
   logic [15:0]            ahead_written;
   logic [15:0]            ahead;
@@ -119,9 +120,13 @@ module check_bank
   // last complete copy
   assign old_copy = read_word[!sel[2]];
 
-  // Merge, with the write-back of the column just ahead taken directly. Both candidate
-  // copies are compared with the new entries before the match is known, to keep the
-  // one-cycle merge loop short.
+  // Merge, with the write-back of the column just ahead taken directly. That match is
+  // known a cycle early from the two stages, and both candidate copies are compared with
+  // the new entries, to keep the one-cycle merge loop short.
+  always_ff @(posedge clk) begin
+    merge_hit <= valid[LAST] && !kill && addr[LAST] == addr[LAST-1] && sel[LAST] == sel[LAST-1];
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       added[i] = {merge_slot, merge_dev[DEV_W*i +: DEV_W]};
@@ -131,7 +136,7 @@ module check_bank
     if (merge_first) begin
       merge_in = EMPTY_COPY;
       ahead = '0;
-    end else if (hit[LAST]) begin
+    end else if (merge_hit) begin
       merge_in = wb_data;
       ahead = ahead_written;
     end else begin
@@ -224,6 +229,9 @@ module check_bank
 
   // the registered read word holds at most one missed write
   assert property (@(posedge clk) disable iff (!rst_n) !(valid[1] && early_hit1 && hit[1]));
+
+  // the early match is the write-back match
+  assert property (@(posedge clk) disable iff (!rst_n) merge_hit == hit[LAST]);
 
   // a column's entries arrive in its merge cycle
   assert property (@(posedge clk) disable iff (!rst_n) !valid[LAST] || merge_valid);
