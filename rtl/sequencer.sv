@@ -182,7 +182,7 @@ module sequencer
   endfunction
 
   // Plan the next slot while column t = 60 issues, in time to fetch its first channel
-  // words. An iteration that may be the last one is followed by a speculative one.
+  // words. An iteration below the limit is followed at once by a speculative one.
   always_comb begin
     succ = cur;
     succ_take = 1'b0;
