@@ -101,11 +101,15 @@ module ahb_regs (
   assign fab_fail_ack = fail_sync;
 
   // enable request
+  // four-phase: each edge of the request waits for the acknowledge of the last one, so a
+  // short enable pulse can't leave an old acknowledge that opens the table to writes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fab_req <= 1'b0;
+    end else if (fab_req) begin
+      fab_req <= enable | ~ack_sync;
     end else begin
-      fab_req <= enable | (fab_req & ~ack_sync);
+      fab_req <= enable & ~ack_sync;
     end
   end
 

@@ -79,4 +79,8 @@ build output_formatter_tb_one_unit output_formatter_tb -GUNITS=1 $formatter
 pass output_formatter_tb_one_unit output_formatter_tb +ready=5
 pass output_formatter_tb_one_unit output_formatter_tb +ready=100
 
+column="tests/unit/column_unit_tb.sv rtl/ldpc_pkg.sv rtl/extra_column.sv rtl/field_permute.sv rtl/intrinsic.sv rtl/argmin16.sv rtl/smallest_four.sv rtl/column_unit.sv"
+build column_unit_tb column_unit_tb $column
+pass column_unit_tb column_unit_tb
+
 exit $status
