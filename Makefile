@@ -11,13 +11,16 @@ NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 VT_LIST ?= $(SYNTH_VT)
 export BUILD_DIR THREADS VT_LIST NETLIST PNR_HOOKS
 
-.PHONY: synth floorplan place cts check-floorplan trial-route clean FORCE
+.PHONY: synth floorplan place cts route finish gds check-floorplan trial-route congestion clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/4_grid.odb
 place: $(BUILD_DIR)/9_repair_timing.odb
 cts: $(BUILD_DIR)/10_clock_tree.odb
+route: $(BUILD_DIR)/12_detail_route.odb
+finish: $(BUILD_DIR)/13_finish.odb
+gds: $(BUILD_DIR)/final.gds
 
 # a stage reruns only when the content of its inputs changes
 define content_sum
@@ -53,6 +56,24 @@ $(eval $(call stage_rule,7_scan_stitch,$(BUILD_DIR)/6_global_place.odb))
 $(eval $(call stage_rule,8_detail_place,$(BUILD_DIR)/7_scan_stitch.odb))
 $(eval $(call stage_rule,9_repair_timing,$(BUILD_DIR)/8_detail_place.odb))
 $(eval $(call stage_rule,10_clock_tree,$(BUILD_DIR)/9_repair_timing.odb))
+$(eval $(call stage_rule,11_global_route,$(BUILD_DIR)/10_clock_tree.odb))
+$(eval $(call stage_rule,12_detail_route,$(BUILD_DIR)/11_global_route.odb))
+$(eval $(call stage_rule,13_finish,$(BUILD_DIR)/12_detail_route.odb))
+
+# layout merge with the kit's cell GDS; the SRAM macros have no layout of their own
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst LVT,L,$(subst RVT,R,$(subst SLVT,SL,$(vt))))_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+LAYOUT_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst LVT,L,$(subst RVT,R,$(subst SLVT,SL,$(vt))))_220121a.gds)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/13_finish.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD_DIR)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/final_gds.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/final_gds.log; exit 1; }
 
 check-floorplan: $(BUILD_DIR)/1_floorplan.odb $(BUILD_DIR)/9_repair_timing.odb
 	CHECK_DB=$(BUILD_DIR)/1_floorplan.odb CHECK_PART=floorplan $(PNR) scripts/check_floorplan.tcl
@@ -60,6 +81,9 @@ check-floorplan: $(BUILD_DIR)/1_floorplan.odb $(BUILD_DIR)/9_repair_timing.odb
 
 trial-route: $(BUILD_DIR)/9_repair_timing.odb
 	CHECK_DB=$(BUILD_DIR)/9_repair_timing.odb $(PNR) scripts/trial_route.tcl > $(BUILD_DIR)/trial_route.log 2>&1 || { tail -20 $(BUILD_DIR)/trial_route.log; exit 1; }
+
+congestion: $(BUILD_DIR)/11_global_route.odb
+	CHECK_DB=$(BUILD_DIR)/11_global_route.odb $(PNR) scripts/congestion.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)
