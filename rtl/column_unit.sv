@@ -271,7 +271,7 @@ module column_unit
 
   copy_order : assert property (
     @(posedge clk) disable iff (!rst_n)
-    in_valid && !first_iter |-> sorted_by_rel(old0) && sorted_by_rel(old1)
+    !in_valid || first_iter || (sorted_by_rel(old0) && sorted_by_rel(old1))
   );
 
 endmodule
