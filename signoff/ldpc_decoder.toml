@@ -27,3 +27,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.rst_n"]
+modes = ["func"]
+reason = "outside reset pin, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset.meta", "u_fab_reset.rst_n"]
+modes = ["func"]
+reason = "outside reset pin, asserted asynchronously and released through the fabric reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.fab_req", "u_sequencer.ack", "u_sequencer.in_use", "u_output.request", "u_regs.u_done_sync.q", "u_regs.u_fail_sync.q"]
+reason = "enable request and acknowledge, in-use flag and the counters' four-phase requests and acknowledges are levels that change only after the other side has answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.table_flat", "u_regs.limit"]
+reason = "the code table and LIMIT are writable only while the synchronized acknowledge and in-use are low, and the core captures them only while its synchronized request and its own in-use flag hold them still"
