@@ -66,9 +66,9 @@ set_false_path -hold -from [get_ports fab_rst_n]
 
 # scan ports, chains 0 to 37 on the core clock and 38 to 39 on the fabric clock
 for {set chain 0} {$chain < 40} {incr chain} {
-  set clock [expr {$chain < 38 ? "core_clk" : "fab_clk"}]
-  set_input_delay -clock $clock 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay -clock $clock 0 [get_ports "scan_out\[$chain\]"]
+  set outside [expr {$chain < 38 ? $core_ports : $fab_ports}]
+  set_input_delay {*}$outside 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # scan data ports are idle in functional mode and are timed in the shift mode
