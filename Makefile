@@ -11,7 +11,7 @@ NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 VT_LIST ?= $(SYNTH_VT)
 export BUILD_DIR THREADS VT_LIST NETLIST PNR_HOOKS
 
-.PHONY: synth floorplan place cts route finish gds check-floorplan trial-route congestion clean FORCE
+.PHONY: synth floorplan place cts route finish gds views signoff check-floorplan trial-route congestion clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -21,6 +21,16 @@ cts: $(BUILD_DIR)/10_clock_tree.odb
 route: $(BUILD_DIR)/12_detail_route.odb
 finish: $(BUILD_DIR)/13_finish.odb
 gds: $(BUILD_DIR)/final.gds
+views: $(BUILD_DIR)/views/$(TOP).slow.lib $(BUILD_DIR)/views/$(TOP).fast.lib
+
+# one session a corner, because with both loaded the fast view takes the slow clock-to-output
+$(BUILD_DIR)/views/$(TOP).%.lib: $(BUILD_DIR)/13_finish.odb flow/views.tcl
+	mkdir -p $(dir $@)
+	cp constraints/func.sdc constraints/shift.sdc $(dir $@)
+	VIEW_CORNER=$* $(PNR) flow/views.tcl > $(BUILD_DIR)/views/$*.log 2>&1 || { tail -20 $(BUILD_DIR)/views/$*.log; exit 1; }
+
+signoff: $(NETLIST) $(BUILD_DIR)/final.gds
+	signoff run signoff/$(TOP).toml
 
 # a stage reruns only when the content of its inputs changes
 define content_sum

@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew
 
-# each macro clock pin joins the nearest leaf net of the core clock tree, but none behind a clock gate
+# leaves of the core clock tree that no clock gate stands behind
 proc ungated {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[llength [$net getBTerms]]} { return 1 }
@@ -58,8 +58,12 @@ foreach net [$block getNets] {
     lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
-foreach iterm $macro_clocks {
-  set box [$iterm getBBox]
+# a macro clock pin loads its net like thirty flops, so each macro gets a buffer of its own beside its pins, fed from the net above the nearest leaf
+set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
+set count 0
+foreach inst [lsort -unique [lmap iterm $macro_clocks { $iterm getInst }]] {
+  set pins [lmap iterm $macro_clocks { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]
+  set box [[lindex $pins 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
@@ -72,10 +76,29 @@ foreach iterm $macro_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "clock_tree: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+  }
+  set parent [[lindex [lmap term [$leaf_driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0] getNet]
+
+  set buffer [odb::dbInst_create $block $macro_buffer "clock_macro_$count"]
+  set net [odb::dbNet_create $block "clock_macro_net_$count"]
+  $net setSigType CLOCK
+  set step [expr {round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+  set buffer_x [expr {[$inst getOrient] eq "MY" ? $x + $step : $x - $step - [$macro_buffer getWidth]}]
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  puts [format "clock_tree: %s on clock_macro_%d, fed from %s" [$inst getName] $count [$parent getName]]
+  set_dont_touch [$buffer getName]
+  incr count
 }
-puts "clock_tree: [llength $macro_clocks] macro clock pins on [llength $leaves] leaf nets"
+global_connect
+detailed_placement
 
 # timing behind the tree
 set ::clock_tree_built 1

@@ -8,6 +8,7 @@ global_connect
 check_placement -verbose
 
 # the database and DEF are written before extraction, which drops the router's patches
+check_design
 save_stage 13_finish
 write_db $build/final.odb
 write_def $build/final.def

@@ -12,4 +12,5 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
+check_design
 save_stage 9_repair_timing

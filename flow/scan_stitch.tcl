@@ -124,4 +124,5 @@ foreach chain $chains {
   incr index
 }
 
+check_design
 save_stage 7_scan_stitch

@@ -31,4 +31,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan_swap: $swapped flops swapped"
 
+# the new instances join the supplies by the rules of the grid stage
+global_connect
+
 save_stage 5_scan_swap

@@ -71,6 +71,7 @@ foreach vt $vt_list {
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_skew 30
 set hold_margin 5
@@ -118,8 +119,38 @@ proc read_constraints {} {
   read_sdc $::func_sdc
   # scan enable is left free in layout and timed on both clocks, so that its tree is built and the shift paths get hold repair
   unset_case_analysis [get_ports scan_en]
-  set_input_delay -clock core_clk 0 [get_ports scan_en]
-  set_input_delay -clock fab_clk 0 -add_delay [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival fab_clk] 0 -add_delay [get_ports scan_en]
+  unset_path_exceptions -from [get_ports {scan_in[*]}]
+  unset_path_exceptions -to [get_ports {scan_out[*]}]
+}
+
+proc check_design {} {
+  # input ports that drive nothing are listed as unconstrained endpoints too, and are passed over
+  with_output_to_variable report { check_setup -verbose }
+  set faults {}
+  foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || ([string match "  *" $line] && [llength [get_ports -quiet $name]] &&
+        [get_property [get_ports $name] direction] eq "input")} continue
+    lappend faults $line
+  }
+  if {[llength [lsearch -all -inline -not $faults "Warning: There are * unconstrained endpoints."]]} {
+    puts [join $faults "\n"]
+    error "check_design: the constraints leave endpoints untimed or clocks missing"
+  }
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "check_design: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "check_design: $open supply pins unconnected"
+  }
 }
 
 proc set_rc {} {
