@@ -36,21 +36,26 @@ Units
      - Packs 96-bit input beats into channel words, applies the framing rules and owns
        the ping-pong state
    * - ``channel_buffer``
-     - Two ``sram_256x128`` wrappers with one word fetch port per unit
+     - Two ``sram_256x128`` wrappers, with one fetch port and one word register per unit
+       that holds the next word of the unit's column stream
+   * - ``symbol_select``
+     - Holds each unit's current channel word and picks the column's symbol from it
    * - ``sequencer``
-     - Slot, offset and iteration counters, serpentine order, stop verdict, kill,
-       codeword hand-off and the output-only pass
+     - Slot, offset and iteration counters, serpentine order, the slot's table entries
+       in registers, stop verdict, kill, codeword hand-off and the output-only pass
    * - ``column_unit`` (one per unit)
      - Intrinsic expansion, extra column, message formation, permutations, variable
        update, decision and the four smallest deviations of each port
    * - ``check_bank`` (four)
      - Two ``sram_64x64_1r1w`` wrappers, the read of both copies at issue, the carried
-       copy, write-back forwarding, the summary merge and the masked write
+       copy, write-back forwarding with its side register, the summary merge and the
+       write of the copy being built
    * - ``check_crossbar``
      - Routes each bank's old copy to the unit port that the slot's row pattern names,
        and each port's deviations and syndrome term back to its bank
    * - ``decision_store``
-     - The 2,304 decisions in flip-flops, one half beside each unit
+     - The 2,304 decisions in flip-flops, one block of 64 per block column, one half
+       beside each unit
    * - ``output_formatter``
      - Payload reorder, status beat, ``dec_`` stream and the counter requests
    * - wrappers
@@ -284,9 +289,12 @@ Output stream.
 Pipeline
 ========
 
-Cycle numbers count from a column's issue in cycle 0. The pipeline never stalls. Flow
-control acts only at issue, where a column that cannot go is replaced by a bubble, and
-every later stage advances in every cycle.
+Cycle numbers count from a column's issue in cycle 0, the cycle in which its banks are
+read. The sequencer decides each issue one cycle earlier. It reads the shifts,
+coefficients and block rows of a slot's two block columns from the table into registers
+once, when the slot opens, so no column reads the table itself. The pipeline never
+stalls. Flow control acts only at issue, where a column that cannot go is replaced by a
+bubble, and every later stage advances in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -297,18 +305,24 @@ every later stage advances in every cycle.
      - Work
    * - 0
      - issue
-     - The sequencer issues slot p and offset t to both units, or a bubble. Each unit
-       port addresses the bank of its block row at (t + s_k) mod 64, and both macros of
-       the bank are read there (read edge at the end of the cycle). The decision store
-       gives z_old and the channel fetch starts.
+     - Slot p and offset t for both units, or a bubble. Each unit port addresses the
+       bank of its block row at (t + s_k) mod 64, and both macros of the bank are read
+       there (read edge at the end of the cycle). Unit A fetches its next channel word
+       when t mod 10 = 0. The decision store compares the block columns in flight with
+       the column's own.
    * - 1
      - read
-     - The macros drive the word, and the bank registers it before any logic.
+     - The macros drive the word, and the bank registers it. A write-back match in
+       cycle 0 or 1 is caught in the side register. Unit B fetches its next channel
+       word when t mod 10 = 0, and ``symbol_select`` takes the current word. The
+       decision store counts the columns ahead and reads the 14 oldest entries of the
+       column's block.
    * - 2
      - route
-     - The registered word holds both copies. The crossbar routes the old copy (macro
-       old_sel) to the unit port, and the carried copy (macro build_sel) stays in the
-       bank.
+     - The crossbar registers the old copy (macro old_sel) for the unit port, and the
+       bank registers the copy being built (macro build_sel, or forwarded data) as the
+       carried copy. ``symbol_select`` picks the symbol, and the decision store selects
+       z_old by the count.
    * - 3
      - U0
      - ``column_unit`` inputs are registered. Extra column and message offsets.
@@ -329,17 +343,19 @@ every later stage advances in every cycle.
      - Results delayed to meet the merge cycle.
    * - 12
      - unit output
-     - z_new, dev0, syn0, dev1 and syn1 leave the unit's output registers, and the
-       crossbar routes each port's entries and syndrome term to its bank, registered
-       at the end of the cycle.
+     - z_new, dev0, syn0, dev1 and syn1 leave the unit's output registers. The
+       crossbar routes each port's entries and syndrome term to its bank by the unit's
+       tag, registered at the end of the cycle, and the bank registers the merge-cycle
+       forwarding match.
    * - 13
      - merge
-     - The bank merges the entries with the carried copy, forwarding applied, into the
-       write-back register W.
+     - The bank merges the entries into the carried copy, or into W's data on a match,
+       or into the empty copy in the first slot, and loads the write-back register W.
    * - 14
      - write
-     - W writes macro build_sel (write edge at the end of the cycle), and each live
-       column pushes z_new into the decision store.
+     - W writes macro build_sel (write edge at the end of the cycle). Each live column
+       pushes z_new into the decision store, and the sequencer counts the nonzero
+       syndromes of an iteration's last slot.
 
 The unit's latency is ``CU_LATENCY`` = 9. The split of work over U0 to U8 is that of the
 current RTL and may move within the unit without changing its boundary. The fixed points
@@ -359,14 +375,16 @@ Unit boundaries
      - Signals
    * - ``column_unit`` inputs (cycle 3)
      - in_valid, in_tag, first_iter, slot, h0, h1, z_old, llr[11:0], old0, old1, all
-       registered
+       registered. in_tag (``TAG_W`` = 4) carries the banks of the unit's two ports and
+       comes back as out_tag.
    * - ``column_unit`` outputs (cycle 12)
      - out_valid, out_tag, z_new, dev0[35:0], syn0, dev1[35:0], syn1, all registered.
        Entry k of devK is at [9k+8:9k] as {elem[3:0], rel[4:0]}, ascending by (rel,
        elem), and synK = h_K * z_new.
    * - ``check_bank`` merge inputs (cycle 13)
-     - mg_valid, mg_kill, mg_first_slot, mg_slot, mg_dev, mg_syn, registered by the
-       crossbar
+     - merge_valid, merge_dev and merge_syn, registered by the crossbar for each bank.
+       kill, merge_first and merge_slot come from registers in the sequencer and are
+       shared by the four banks.
 
 Summary forwarding
 ==================
@@ -374,9 +392,16 @@ Summary forwarding
 The write-back register W of a bank holds valid, address, build_sel and data, and drives
 the write pins of the macro in its cycle. For every column from its read (cycle 0)
 through its merge (cycle 13), the bank compares W with the column. When W is valid and
-its address and build_sel equal the column's own, the column's carried copy takes W's
-data, and in the merge cycle a match selects W's data as the merge input directly. A
-killed column leaves W invalid.
+its address and build_sel equal the column's own, the column's copy being built takes
+W's data.
+
+The read word is registered only at the end of cycle 1, so a match in cycle 0 or 1 has
+no carried copy to land in yet. The bank keeps one side register, a flag and 64 bits of
+data, that captures W on such a match and replaces the build copy of the read word in
+cycle 2. A match in cycle 2 takes W's data directly. In the merge cycle a match selects
+W's data as the merge input. That match is known a cycle early, from the column and the
+one a stage ahead of it, and is registered in cycle 12 to keep the one-cycle merge loop
+short.
 
 This rule catches every write that a column's read can miss.
 
@@ -386,8 +411,10 @@ This rule catches every write that a column's read can miss.
 * A write by an earlier column on the same check lands in cycles 0 to 13 of the column
   only if that column was issued in the 14 cycles before it. A check meets one column
   per slot and a slot spans 64 issue cycles, so at most one such column exists, in the
-  previous slot, across a slot boundary. One write-back register therefore carries every
-  update that can fall in the window, and no two updates need ordering.
+  previous slot, across a slot boundary. One write-back register and one side register
+  therefore carry every update that can fall in the window, and no two updates need
+  ordering. An assertion in the bank checks that the side register never meets a
+  second match.
 * Columns on one check in consecutive cycles meet through the merge-cycle match, which
   keeps the merge loop at one cycle.
 * At an iteration boundary the previous column on a check belongs to the other iteration
@@ -400,19 +427,25 @@ takes one read and at most one write in every cycle, at iteration boundaries too
 Decision store
 ==============
 
-The decision store keeps z of all 2,304 columns in flip-flops, one half beside each
-unit. A half has 18 slot blocks of 64 entries of 4 bits. Each block is a shift register
-that advances only when a live column of its slot pushes, through its own clock gate.
-Every live column pushes z_new in cycle 14, and the block drops its oldest entry. The
-columns of a slot push once per iteration in offset order, so the entry that a push drops
-is the same column's decision from the previous iteration.
+The decision store keeps z of all 2,304 columns in flip-flops, in one block of 64
+entries of 4 bits for each block column. With two units the 18 blocks of a unit's block
+columns stand beside that unit, block column 2p + u in block p of half u. With one unit
+all 36 blocks are in one half. Each block is a shift register that advances only when a
+live column of its block column pushes, through its own clock gate. Every live column
+pushes z_new in cycle 14, and the block drops its oldest entry. The columns of a block
+column push once per iteration in offset order, so the entry that a push drops is the
+same column's decision from the previous iteration.
 
-At issue the columns ahead of a column have not all pushed, and its z_old lies at a depth,
-counted from the oldest entry, equal to the number of live columns of the same slot and
-unit still in flight ahead of it (0 to 14). A read taken a cycle or two later must allow
-for the pushes in between. The count covers bubbles, and the repeated slot at
-an iteration boundary, where columns of both iterations are in flight. A fixed tap would
-read a wrong decision in both cases.
+At issue the columns ahead of a column have not all pushed, and its z_old lies at a
+depth, counted from the oldest entry, equal to the number of live columns of the same
+block column in stages 1 to 13 (0 to 13). A column in stage 14 at issue has pushed by the
+read in cycle 1. The store compares the stages with the column at issue, counts the
+matches in cycle 1 while it reads the 14 oldest entries of the block, and selects by the
+count in cycle 2, so z_old is registered for cycle 3. The count covers bubbles, and the
+repeated slot at an iteration boundary, where columns of both iterations are in flight.
+A fixed tap would read a wrong decision in both cases. The count is taken by block
+column and not by slot because with one unit both block columns of a slot are in flight
+on the same unit.
 
 Speculation and kill
 ====================
@@ -420,16 +453,24 @@ Speculation and kill
 Before the last allowed iteration the sequencer issues iteration it + 1 in the cycle after
 the last column of iteration it, before the verdict on it is known. Let E be that cycle.
 Every check is written once in the last slot, so the verdict comes from the beta of the
-last slot's merges. The last column of iteration it merges in cycle E + 12 and writes in
-E + 13, and the first speculative column merges in E + 13 and writes in E + 14.
+last slot's write-backs. The last column of iteration it merges in cycle E + 12 and writes
+in E + 13, and the first speculative column merges in E + 13 and writes in E + 14.
 
-If every beta is 0 the codeword has converged, and every speculative column that has not
-written is killed. A killed column leaves no write, no forwarding and no decision-store
-push. The verdict must therefore be formed in cycle E + 13, one cycle after the last
-merge, in time to keep the first speculative column out of the write-back registers of
-all four banks at the end of that cycle and to stop its push into both halves of the
-decision store in E + 14. Issue of the next codeword begins after the verdict. A converged codeword
-thus costs its iterations and about 14 cycles of killed issue.
+The sequencer counts the nonzero betas of the last slot as they are written and forms
+the verdict in E + 13 from that count and the four write-back registers. The verdict
+register is loaded at the end of E + 13. If every beta is 0 the codeword has converged,
+and kill is asserted in E + 14. In that cycle kill gates the macro write enable of the
+first speculative column, which is already in W, and its decision-store push, and it
+keeps W invalid for the column behind. At the end of the cycle every stage valid in the
+banks, the sequencer and the decision store is cleared, so no later speculative column
+writes or pushes. Columns already inside the column units run on, and their results
+find no valid stage in the bank. W can still match columns in E + 14, but every one of them is killed in
+that cycle, so no forwarded data survives. Kill does not travel with the merge inputs,
+because they are registered in E + 12, before the verdict is known.
+
+After a kill the sequencer starts again as from idle. The next codeword, or an
+output-only pass, is decided in E + 15, and its first column issues in E + 18, after its
+first channel fetches. A converged codeword thus costs its iterations and 18 cycles.
 
 On the last allowed iteration (it = LIMIT) nothing is speculated, and the next codeword's
 first iteration issues in cycle E if a codeword can start. That start needs no gap,
@@ -442,16 +483,33 @@ Codeword hand-off and output
 
 A codeword can start when the next channel macro in decode order holds a complete
 codeword and the core holds a synchronized request and its own acknowledge (section
-Clock-domain crossings). At the start the core captures LIMIT into its own register and
-sets IN_USE.
+Clock-domain crossings). The sequencer plans each slot one cycle before column t = 60 of
+the slot before it issues, in time for the new slot's first channel fetches. At the end
+of the last allowed iteration that plan falls in E - 5 and takes the next codeword if it
+can start then. The core captures LIMIT into its own register at the end of that cycle,
+and in the next it pulses cw_take, which sets IN_USE, and releases the old macro with
+cw_release. If no codeword can start in E - 5, the plan is an output-only pass. From idle, and after a kill, a codeword
+is taken in the cycle in which it can start.
+
+The loader raises cw_ready in the cycle after its last write to the macro, and the first
+fetch of the new codeword comes in the cycle after the take is decided. A fetch therefore
+never meets the loader's last write on the single port. ``channel_buffer`` stops
+simulation with an error if a fetch and a write ever meet on one macro.
 
 The decisions of codeword k leave the decision store while codeword k + 1 runs its first
 iteration, which reads no old decision. Each push of that iteration drops k's final
-decision of the same column. Decisions of block columns 0 to 31 (slots 0 to 15) go to the
-output formatter with their block column and offset, and those of the parity are dropped.
-The formatter places them in the natural order of the output stream, eight beats a slot,
-and sends the status beat after the 128 data beats. The status word of k is passed to the
-formatter at its verdict, before k's first decision, and the formatter holds at most two.
+decision of the same column in cycle 14. Decisions of block columns 0 to 31 (slots 0 to
+15) go to the output formatter with their block column and offset, and those of the
+parity are dropped. The formatter places them in the natural order of the output stream,
+eight beats a slot, and sends the status beat after the 128 data beats. The status word
+of k is passed to the formatter in the cycle after its verdict, before k's first
+decision, and the formatter holds at most two.
+
+A first iteration sends output only when the codeword before it has output pending. The
+codeword taken at the end of a last allowed iteration always sends. After a kill, an
+output-pending flag in the sequencer marks the converged codeword's output until the next
+start. Every reset clears the flag, so the first codeword after a reset sends nothing, and
+neither does the first codeword after an output-only pass.
 
 Issue waits at the start of each slot that sends output until the formatter has room for
 that slot's eight beats (its buffer holds 16). Back-pressure on the output stream thus
@@ -462,13 +520,16 @@ Output-only pass
 ----------------
 
 When codeword k has finished and no codeword can start (none is loaded, or the
-synchronized request is low because enable was cleared), the sequencer runs an output-only
-pass at once. The pass steps slots 0 to 15 with t = 0 to 63 as a first iteration would,
-with the same wait at each slot start, but it reads and writes no bank and fetches no
-channel data. Each step advances its slot block and pops one decision per unit. The pass
-runs to its end, and a codeword that becomes ready during it starts afterwards. The
-first iteration of that codeword then sends nothing to the formatter, because its pushes
-drop the decisions that the pass has already sent.
+synchronized request is low because enable was cleared), the sequencer runs an
+output-only pass. After the last allowed iteration the pass follows in E, and after a
+kill its first step issues in E + 18. The pass steps slots 0 to 15 with t = 0 to 63 as a
+first iteration would, with the same wait at each slot start, but it reads and writes no
+bank and fetches no channel data. Each step travels the stages like a column, and in its
+cycle 14 it advances its block and pops one decision per unit. The first pop therefore
+comes after k's last push, which is in E + 13 at the latest. The pass runs to its end, and
+a codeword that becomes ready during it is taken with the plan after the pass's last
+slot. The first iteration of that codeword sends nothing to the formatter, because its
+pushes drop the decisions that the pass has already sent.
 
 The pass is what lets the last result out and the core reach idle after enable is
 cleared, whether or not another codeword is loaded.
@@ -483,11 +544,19 @@ last word holds four symbols. A codeword takes 252 of the 256 words, and the wor
 the macro address.
 
 The loader fills one macro while the other is decoded, and the macros fill and decode in
-the order 0, 1, 0, 1. A macro is freed when the decode of its codeword ends. The macro
-being decoded has a single port. Each unit fetches one word every ten columns into a
-one-word prefetch register, unit B one cycle after unit A, so the port is busy two cycles
-in ten and never serves two fetches in one cycle. The loader never writes the macro being
-decoded.
+the order 0, 1, 0, 1. A macro is freed when the decode of its codeword ends, and the
+loader never writes the macro being decoded. That macro has a single port. Each unit
+fetches one word every ten columns, unit A in the issue cycle of each column with
+t mod 10 = 0 and unit B one cycle later, so the port is busy two cycles in ten and never
+serves two fetches in one cycle.
+
+``channel_buffer`` loads the fetched word into the unit's word register at the end of the
+cycle after the fetch. That register holds the next word of the unit's column stream,
+and ``symbol_select`` holds the current one. It loads the word in cycle 1 of the column
+that opens it and picks the column's symbol in cycle 2. At t = 60 the units fetch the
+first word of the next slot (with one unit, of the next block column), so slots follow
+each other without bubbles. A start from idle or after a kill fetches first, and its
+first column issues two cycles after unit A's fetch.
 
 Clocks
 ======
@@ -501,7 +570,7 @@ fab_clk   2.5 ns (400 MHz)   ``ahb_regs`` (about 1,000 flops)
 
 The two clocks are asynchronous. In mode shift both run at 10 ns with scan_en at 1. Every
 clock gate is a ``clock_gate`` wrapper of the kit's ICGx1 cell with its test enable on
-scan_en. The decision store has one gate per slot block, 36 with two units.
+scan_en. The decision store has one gate per block, 36 in all.
 
 Resets
 ======
@@ -512,6 +581,13 @@ synchronized reset acts synchronously in its domain. Each reset must be held low
 least 4 cycles of its own clock, with both clocks running. The clear needs one edge of the
 synchronized reset, and the minimum leaves margin for an assertion that falls close to an
 edge. Verification applies each reset at exactly this length, alone and together.
+
+Four port outputs do not wait for an edge. sd_ready, dec_valid, ahb_hreadyout and
+ahb_hresp are register outputs ANDed with the synchronized reset of their domain, so they
+fall as soon as the reset input falls. Without the gate they would keep their value until
+the next edge, and a beat or an AHB transfer could complete into a domain already in
+reset. After the reset input rises, the synchronized reset is released at the second
+rising edge of the clock, and sd_ready and ahb_hreadyout rise at the third.
 
 .. list-table::
    :header-rows: 1
@@ -531,8 +607,10 @@ edge. Verification applies each reset at exactly this length, alone and together
    * - fab_rst_n alone
      - CTRL.ENABLE, REQ, DONE_COUNT, FAIL_COUNT and the AHB state. The synchronizers of
        ACK, IN_USE and the counter requests reset to 1. TABLE and LIMIT are kept.
-     - ahb_hreadyout is 0 during the reset. The codeword in decode finishes and its
-       output completes. A loaded codeword stays loaded for the next enable. The core
+     - ahb_hreadyout and ahb_hresp are 0 during the reset. The codeword in decode
+       finishes and its output completes. A loaded codeword stays loaded for the next
+       enable, except that a codeword that reaches its start within the few core cycles
+       before the core sees REQ fall can still start, and then runs to the end. The core
        then lowers IN_USE and ACK and reports idle.
    * - both
      - Every register except TABLE and LIMIT
@@ -553,7 +631,7 @@ Clock-domain crossings
      - Crossing
    * - REQ
      - fabric to core
-     - ``sync_bit``
+     - ``sync_bit`` with reset value 0
    * - ACK, IN_USE
      - core to fabric
      - ``sync_bit`` with reset value 1, read as STATUS.ACK and STATUS.BUSY
@@ -570,12 +648,16 @@ Clock-domain crossings
 Enable and in-use
 -----------------
 
-The fabric raises REQ with CTRL.ENABLE and lowers it only when ENABLE is 0 and the
-synchronized ACK is 1, so a short enable pulse still completes its handshake. The core
-raises ACK when the synchronized REQ is 1 and lowers it when the synchronized REQ is 0 and
-IN_USE is 0. A codeword starts only while the synchronized REQ and ACK are both 1, and the
-start sets IN_USE. IN_USE stays set while any codeword is in decode or has output pending,
-and it clears when the last pending status beat has been sent.
+The fabric raises REQ only when ENABLE is 1 and the synchronized ACK is 0, and lowers it
+only when ENABLE is 0 and the synchronized ACK is 1. Each edge of REQ thus waits for the
+answer to the edge before it, so ACK only ever follows a settled REQ and never pulses,
+and a short enable pulse still completes its handshake. The core raises ACK when the
+synchronized REQ is 1 and lowers it when the synchronized REQ is 0 and IN_USE is 0. Its
+REQ synchronizer resets to 0, so a core reset while the fabric is WRITABLE cannot make
+the core raise ACK. A codeword starts only while the synchronized REQ and ACK are both 1,
+and the start sets IN_USE. IN_USE stays set while any codeword is planned, in decode or in
+the pipeline, or has a status word that has not yet left the ``dec_`` port, and it clears
+when none has.
 
 The fabric accepts TABLE and LIMIT writes only while WRITABLE, that is while ENABLE, REQ,
 the synchronized ACK and the synchronized BUSY are all 0. The core can start a codeword
@@ -599,7 +681,10 @@ at least 129 core cycles apart, so no event waits for more than one handshake.
 
 Because the fabric's synchronizer and edge history reset to 1, a fabric reset never adds
 a count. A request that is high after the reset shows no rising edge, and a request that
-is low only falls. A core reset lowers the request, which the fabric does not count.
+is low only falls. A core reset lowers the request, which the fabric does not count. The
+request rises one core cycle after the status beat transfers, and the fabric samples it
+every 2.5 ns, so a core reset within about 4 core cycles after a status beat can clear it
+unseen, and that codeword may or may not be counted.
 
 Floorplan and clocking
 ======================
@@ -633,11 +718,12 @@ a pair are MY and R0, with their pin edges towards the logic between them.
    * - south edge
      - core_clk, core_rst_n and the scan pins
 
-Signals route on M1 to M7 and power on M8 and M9, with via stacks to the M1 rails and the
-macros' M4 power pins. A third of the M7 tracks over the whole outline carry routing
-blockages for the buses of the top level that pass over the block. Macros take halos for
-hold buffers at their M4 pins, and every macro output is registered before any logic. The
-macros have typical-only timing views with a 218 ps read, so their paths take a 10% derate.
+Signals route on M1 to M7. Power comes down from M9 straps through via stacks to the M1
+and M2 rails and to the macros' M4 power pins, and M8 is left empty. A third of the M7
+tracks over the whole outline carry routing blockages for the buses of the top level that
+pass over the block. Macros take halos for hold buffers at their M4 pins, and every macro
+output is registered before any logic. The macros have typical-only timing views with a
+218 ps read, so their paths take a 10% derate.
 
 core_clk enters at the south edge and its tree spans the core, with the decision-store
 gates at the leaves of the north and south halves. fab_clk enters at the north edge and
@@ -648,85 +734,130 @@ Sizes and margins
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 26 74
 
    * - Item
      - Derivation
    * - Macro area
-     - 8 x 234 um2 (8.36 x 28 um) + 2 x 1,404 um2 (16.72 x 84 um) = 4,680 um2
+     - 8 x 234.1 um2 (8.36 x 28 um) + 2 x 1,404.5 um2 (16.72 x 84 um) = 4,682 um2
    * - Core area
-     - (15,000 um2 of standard cells + 4,680 um2 of macros) / 0.46 = about 42,800 um2,
-       near 245 x 175 um at 1.4:1
+     - Planned as (15,000 um2 of standard cells + 4,680 um2 of macros) / 0.46 = about
+       42,800 um2, near 245 x 175 um. Sized from the first synthesis as (10,806 um2 +
+       4,682 um2) / 0.46 = about 33,700 um2, a core of 217.1 x 155.0 um at 1.4:1 (run
+       place_1)
    * - Iteration
      - 2,304 symbols / 2 units = 1,152 cycles (1.09 us at 1.06 GHz), 2,304 cycles with
        one unit
+   * - Converged codeword
+     - Its iterations, plus 18 cycles from E to the next issue after the kill
    * - Read to write
      - 14 cycles, from the read edge at the end of cycle 0 to the write edge at the end
        of cycle 14
    * - Iteration boundary
      - A check is read again 64 issued columns after its last read, that is at least
-       64 - 14 = 50 cycles after its last write
+       64 - 14 = 50 cycles after its last write (128 - 14 = 114 with one unit)
    * - Channel port
      - 2 units x 1 fetch per 10 columns, busy two cycles in ten
+   * - Next codeword
+     - Taken in E - 5 if its macro is complete then. The loader's last write is at
+       least one cycle before that, and the first fetch one cycle after it.
    * - Input
      - 288 beats a codeword, at most 288 cycles, against at least 1,152 cycles of decode
    * - Output
      - 129 beats a codeword, eight data beats per 64-cycle slot of the output
    * - Decision store
-     - 2 x 18 x 64 entries x 4 bits = 9,216 flops
+     - 36 blocks x 64 entries x 4 bits = 9,216 flops
    * - Port registers
-     - 943 - 425 - 30 ps leaves 488 ps inside the block on ``sd_`` and ``dec_``, so each
-       of those ports has at most a few gates between its pin and a flop. On ``ahb_``,
-       2.5 - 1.25 - 0.03 ns leaves 1.22 ns.
+     - 943 - 425 - 30 ps leaves 488 ps on ``sd_`` and ``dec_``, counted from the clock
+       edge at the pin. A ``dec_`` output register gets its clock after the insertion
+       delay L of the tree, so its clock-to-Q, the output path and the wire to the pin
+       must fit in 488 ps - L. On ``sd_`` the hold check sets the input's minimum delay
+       of 0 ps against L + 8 ps. L is about 300 ps by estimate (six or seven buffer
+       levels from the south edge to the east edge) and is measured at sign-off (to be
+       measured). On ``ahb_``, 2.5 - 1.25 - 0.03 ns leaves 1.22 ns, and every AHB
+       output is registered.
+   * - Power grid
+     - M1 and M2 rails of 18 nm at every row boundary. M9 straps 1.6 um wide, one in the
+       middle of each free M7 window, VDD and VSS in turn every 3.072 um (48 M7 tracks,
+       16 of them reserved), so each net has a strap every 6.144 um. Every strap meets
+       each rail of its net through one via stack from M2 to M9, with one cut a layer,
+       and each M4 power pin of a macro through a stack from M4 to M9. Every stack
+       stands inside a free M7 window. M8 carries no straps, because an M8 strap over a
+       rail cut the stacks of the rails beneath it (run record Power grid against the
+       reserved M7 tracks).
+   * - Static IR drop, estimate
+     - 60 mW (18 mW of macros at the specification's 1.5 mW and 3 mW a macro, and about
+       40 mW of logic and clock) at 0.63 V is 95 mA, or 2.8 uA/um2 over the 33,650 um2
+       core. A VDD rail feeds 0.54 um of height, so i = 1.5 uA/um. Along a rail between
+       stacks, with M1 and M2 in parallel (r = 28 ohm/um) and P = 6.144 um,
+       i r P^2 / 8 = 0.2 mV. Through a stack from M2 to M9 (81 ohm), i P 81 ohm =
+       0.8 mV. A 64x64 macro crossed by a single VDD strap draws 2.4 mA through 19
+       stacks of 46 ohm (M4 to M9), 5.8 mV. The limit is 3% of 0.63 V, 18.9 mV per
+       rail. Resistances are the kit's RC figures, and every M9 strap is taken as held
+       at the supply along its length. The measured drop is to be measured at sign-off.
    * - Scan
-     - 38 core chains for about 24,000 flops (about 630 each) and 2 fabric chains for
-       about 1,000 flops, against the specification's 800 per chain
+     - 38 core chains of 516 to 520 flops and 2 fabric chains of 422 and 423 flops
+       (run place_1), against the specification's 800 per chain
 
 The throughput figure is taken from the workload run of the testbench. iteration_cycles
 is the mean number of cycles between consecutive status beats divided by the later
 codeword's iterations, over codewords that run to the iteration limit with the output
 always ready. column_units is ``COLUMN_UNITS``. Their product must not exceed 2,304.
 
+The constraints refer the port delays to the mean clock arrival of the domain's
+registers, which is how the sign-off check measures them. The top level must therefore
+balance its clock to the block's insertion delay, which the block's Liberty model
+carries on its port arcs, or the 488 ps - L bound above applies at the pins.
+
 Sizing
 ======
 
-The number of column units is set by the first synthesis. Two are planned, and one is
-acceptable at half the throughput if the design runs large. Two is the most that the
-banks can serve.
+The number of column units was set by the first synthesis, and ``COLUMN_UNITS`` = 2 is
+kept.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 26 34
 
    * - Item
      - Estimate
      - Measured
-   * - column unit
-     - 20,000 cells, 2,500 pipeline flops
-     - to be measured at the first synthesis
-   * - decision store
-     - 9,216 flops
-     - to be measured at the first synthesis
-   * - summary forwarding, four banks
-     - 6,500 cells
-     - to be measured at the first synthesis
-   * - banks, crossbar, channel path, output, control, AHB
-     - 8,000 cells
-     - to be measured at the first synthesis
    * - total with two units
      - 63,500 cells, 25,000 flops
-     - to be measured at the first synthesis
-   * - standard-cell area after repair and clock tree
-     - 15,000 um2
-     - to be measured after placement
+     - 73,553 cells, 20,674 registers
+   * - total with one unit
+     -
+     - 58,939 cells, 18,673 registers
+   * - second column unit, by difference
+     - 20,000 cells, 2,500 flops
+     - 14,614 cells, 2,001 registers
+   * - cell and macro area, two units
+     - 19,680 um2
+     - 15,466 um2
+   * - cell and macro area, one unit
+     -
+     - 13,556 um2
+   * - standard-cell area after placement and repair
+     - 15,000 um2, with the clock tree
+     - 12,669 um2, before the clock tree (run place_1)
 
-Cell counts and areas above are estimates until the first synthesis has run, and the
-core size and chain count follow from the measured figures.
+The synthesis figures come from a trial synthesis of the RTL of commit 61a249c at the
+SS corner with LVT and RVT cells and the macros' Liberty models, before layout. Their
+areas include 4,586 um2 of macro area from those models. The placement figures come from
+the first placement (run place_1, run record First placement of the full RTL), which
+started from an earlier netlist of 73,252 cells and 20,576 registers and swapped every
+plain flop for a scan flop.
+
+With two units the cell count is 47% over the requirements' estimate of 50,000 cells.
+The standard-cell area after repair stays below the 15,000 um2 budget, so the outline and
+the 46% starting utilization hold. One unit would halve the throughput, which the
+requirements allow only as a fallback when the block runs large. The cell counts are
+estimates, and the design is neither padded nor cut to meet one.
 
 RTL freeze
 ==========
 
-At RTL freeze the outline is fixed and joins the specification's limits. Until then the
-following are open: the core outline and its dimensions, the cell and flop counts, the
-choice of ``COLUMN_UNITS``, the scan chain lengths, and any retuning of K_MISSING. None
-of these has been measured yet.
+At RTL freeze the outline is fixed and joins the specification's limits. The first
+synthesis has set ``COLUMN_UNITS`` to 2 and the core near 217 x 155 um, the model's
+error-rate run has set K_MISSING to 1, and the first placement has set the chain lengths.
+Until the freeze the outline still follows the measured cell area.
