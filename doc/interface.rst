@@ -131,7 +131,7 @@ throughput). Every port is active high unless its name ends in ``_n``.
      - out
      - 1
      - fab
-     - 1 for an ERROR response
+     - 1 for an ERROR response. 0 while the fabric domain is in reset.
    * - ahb_hrdata
      - out
      - 32
@@ -173,7 +173,8 @@ sd_last                 1 on beat 287 of a codeword, 0 on every other beat
 
 A beat transfers in a cycle in which sd_valid and sd_ready are both 1. The loader
 accepts beats whenever a channel macro is free or being filled, whatever the enable, so
-sd_ready is 0 only during a core reset and while both macros hold complete codewords.
+sd_ready is 0 only during a core reset and while the macro next in fill order still holds
+a codeword, loaded or in decode.
 
 Framing
 -------
@@ -235,16 +236,39 @@ A transfer is taken in its address phase when ahb_hsel, ahb_hready and ahb_htran
 all 1. IDLE and BUSY transfers are not taken and get a zero-wait OKAY. Only word
 transfers (ahb_hsize = 2) at word-aligned addresses are supported.
 
-* Every read, and every write of CTRL, completes with a zero-wait OKAY. A read returns
-  the register as it stands in the transfer's address phase, except that a read in the
-  data phase of a CTRL write sees the new ENABLE. A CTRL write takes effect at the end of
-  its data phase.
-* A write to LIMIT or TABLE takes one wait state, in which ahb_hreadyout is 0 and
-  ahb_hresp is 0. WRITABLE and the write data are checked in that cycle, and the write is
-  performed at its end if it is accepted. The transfer then completes with OKAY, or with
-  ERROR.
-* ERROR is the two-cycle response: ahb_hreadyout 0 with ahb_hresp 1, then ahb_hreadyout
-  1 with ahb_hresp 1. A transfer that gets ERROR changes nothing.
+ahb_htrans[0] is ignored, so sequential and nonsequential transfers are alike. The
+response depends on the transfer. The table gives ahb_hreadyout and ahb_hresp in each
+cycle of the data phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Transfer
+     - Data phase
+     - Response
+   * - Read of a mapped register, write of CTRL
+     - (1, 0)
+     - OKAY, zero wait
+   * - Wrong size or alignment, unmapped address, write of STATUS, DONE_COUNT or
+       FAIL_COUNT
+     - (0, 1) (1, 1)
+     - ERROR at once
+   * - Write of LIMIT or TABLE, accepted
+     - (0, 0) (1, 0)
+     - one wait state, then OKAY
+   * - Write of LIMIT or TABLE, refused
+     - (0, 0) (0, 1) (1, 1)
+     - one wait state, then ERROR
+
+A read returns the register as it stands in the transfer's address phase, except that a
+read in the data phase of a CTRL write sees the new ENABLE. A CTRL write takes effect at
+the end of its data phase. A write of LIMIT or TABLE is judged at the end of its wait
+state, against WRITABLE and the write data that the master holds there, and it is
+performed at that edge if it is accepted. The wait state is there because the refusal
+depends on the write data, which arrives late in the data phase. A LIMIT or TABLE write
+with a wrong size or alignment takes the ERROR at once, without the wait state. A
+transfer that gets ERROR changes nothing.
 
 Register map
 ------------
@@ -322,13 +346,13 @@ ERROR responses
    * - Access
      - Gets ERROR when
    * - any
-     - ahb_hsize is not 2, or ahb_haddr[1:0] is not 0
+     - ahb_hsize is not 2, or ahb_haddr[1:0] is not 0 (at once)
    * - any
-     - the address is unmapped (0x00C, 0x018 to 0x0FC, 0x220 to 0xFFC)
+     - the address is unmapped, 0x00C, 0x018 to 0x0FC or 0x220 to 0xFFC (at once)
    * - write
-     - the address is STATUS, DONE_COUNT or FAIL_COUNT
+     - the address is STATUS, DONE_COUNT or FAIL_COUNT (at once)
    * - write of LIMIT or TABLE
-     - WRITABLE is 0 in the wait state
+     - WRITABLE is 0 at the end of the wait state
    * - write of TABLE
      - the coefficient field [11:8] is 0
    * - write of LIMIT
@@ -369,8 +393,16 @@ Concurrent requests
        starts after the next enable. A codeword can still start until the core sees the
        request fall, and it also runs to the end.
    * - ENABLE set and cleared before ACK rises
-     - The request stays high until the synchronized ACK is 1, so the handshake
-       completes. A loaded codeword may start in that time and runs to the end.
+     - The request, once raised, stays high until the synchronized ACK is 1, so the
+       handshake completes. A loaded codeword may start in that time and runs to the
+       end. If the synchronized ACK is still 1 from an earlier enable, the request does
+       not rise, and the pulse has no effect.
+   * - ENABLE cleared and set again before ACK falls
+     - The request falls and rises again only once the synchronized ACK is 0. The core
+       lowers ACK only when IN_USE is 0, so it first finishes and sends every codeword
+       that it has started, and loaded codewords wait. Decoding then resumes with the
+       table and limit as they stand. WRITABLE stays 0 throughout, because ENABLE is
+       1.
    * - Output back-pressure while the next codeword loads
      - The input keeps loading into a free macro. Decoding holds back only at the start
        of the slots that send output, and no data are lost. When both macros hold
@@ -391,9 +423,12 @@ Resets
 ======
 
 A reset input must be held low for at least 4 cycles of its own clock, with both clocks
-running. The domain leaves reset on the second rising edge of its clock after the input
-is released, so sd_ready or ahb_hreadyout rises on the third or fourth edge at the
-earliest. The resets may be applied alone or together, in any order.
+running. sd_ready and dec_valid are 0 from the moment core_rst_n falls, and
+ahb_hreadyout and ahb_hresp from the moment fab_rst_n falls, without waiting for a clock
+edge. After the reset input rises, the domain leaves reset at the second rising edge of
+its clock, and sd_ready or ahb_hreadyout rises at the third. The first beat can transfer,
+and the first AHB address phase can be taken, at the fourth edge. The resets may be
+applied alone or together, in any order.
 
 .. list-table::
    :header-rows: 1
@@ -402,27 +437,31 @@ earliest. The resets may be applied alone or together, in any order.
    * - Event
      - Effect at the ports
    * - core_rst_n alone
-     - sd_ready and dec_valid are 0 until the end of the reset. Beats in transfer are not
-       accepted, the framing count restarts at 0, loaded and decoding codewords are lost,
-       and a codeword partly sent stops without its status beat. STATUS shows ACK and
-       BUSY at 0 within the synchronizer delay, and neither counter changes. CTRL, LIMIT
-       and TABLE are unchanged, so with ENABLE at 1 the core acknowledges again and
-       decodes the next complete codeword.
+     - sd_ready is 0 until the third edge after the reset, and dec_valid stays 0 until
+       a codeword decoded after the reset has output. Beats in transfer are not accepted, the framing count restarts at 0, loaded and decoding
+       codewords are lost, and a codeword partly sent stops without its status beat.
+       STATUS shows ACK and BUSY at 0 within the synchronizer delay, and no count is
+       added. CTRL, LIMIT and TABLE are unchanged, so with ENABLE at 1 the core
+       acknowledges again and decodes the next complete codeword.
    * - fab_rst_n alone
-     - ahb_hreadyout is 0 until the end of the reset. A transfer whose data phase falls
-       in the reset is not performed. CTRL, the request and both counters clear, and
-       STATUS reads 0x3 as described above. LIMIT and TABLE are kept. The codeword in
-       decode finishes and its output completes, a loaded codeword stays loaded, and the
-       core then reports idle.
+     - ahb_hreadyout is 0 until the third edge after the reset, and ahb_hresp is 0. A
+       transfer whose data phase falls in the reset is not performed. CTRL, the request
+       and both counters clear, and STATUS reads 0x3 as described above. LIMIT and
+       TABLE are kept. The codeword in decode finishes and its output completes. A
+       loaded codeword stays loaded, except that a codeword that reaches its start
+       within the few core cycles before the core sees the request fall (about one
+       fabric cycle and three core cycles after fab_rst_n falls) may still start, and
+       then runs to the end. The core then reports idle.
    * - Both
      - As both rows above. No codeword survives.
 
-A codeword whose status beat is sent while the fabric domain is in reset may or may not
-be counted. Every codeword whose status beat is sent after the fabric reset has ended is
-counted, and no reset ever adds a count.
+A codeword whose status beat is sent while fab_rst_n is low, or in the first three fabric
+cycles after it rises, may or may not be counted, and so may a codeword whose status beat
+is sent within about 4 core cycles before core_rst_n falls. Every other codeword whose
+status beat is sent is counted, and no reset ever adds a count.
 
 The first transfer after a reset is handled normally. After a fabric reset, a STATUS read
 in the first cycle in which ahb_hreadyout is 1 returns 0x3. A LIMIT or TABLE write in that
-cycle is judged in its wait state, when the synchronizers already show the core, and it is
-accepted if the core is idle. After a core reset, the first beat accepted is beat 0 of a
+cycle is judged at the end of its wait state, when the synchronizers already show the
+core, and it is accepted if the core is idle. After a core reset, the first beat accepted is beat 0 of a
 codeword.
