@@ -22,8 +22,8 @@ The Makefile builds every view from a clean checkout.
    * - GDS
      - Full layout, with the standard cells and the SRAM macros merged in
    * - LEF
-     - Abstract with the outline, signal pins, M8 and M9 power pins, and obstructions
-       on M1 to M7 that leave the reserved M7 tracks open
+     - Abstract with the outline, signal pins, M9 power pins, and obstructions on M1
+       to M7 that leave the reserved M7 tracks open
    * - Liberty
      - Timing model at the SS corner (0.63 V, 100 C) and at the FF corner
    * - Netlist
@@ -39,8 +39,10 @@ estimates on the paths through them.
 Outline and pins
 ================
 
-The outline is a landscape rectangle of about 1.4:1, planned near 245 x 175 um. It is
-fixed at RTL freeze, and its dimensions are to be measured from the first synthesis.
+The outline is a landscape rectangle of about 1.4:1. Sized from the first synthesis for
+46% utilization, the core is 217.1 x 155.0 um (run place_1), smaller than the planned
+245 x 175 um because the cell area came out below its estimate. The outline is fixed at
+RTL freeze.
 
 ==========  ===============================================================
 Edge        Pins
@@ -57,7 +59,8 @@ host buffer. Pin layers and positions are given in the LEF.
 Routing over the block
 ======================
 
-The block routes signals on M1 to M7 and power on M8 and M9. A third of the M7 tracks
+The block routes signals on M1 to M7 and power on M9, and leaves M8 empty. A third of
+the M7 tracks
 across the whole outline are kept free by routing blockages, and the top level can route
 its flash-channel buses over the block on them. No other top-level signal may cross the
 block below M8.
@@ -65,23 +68,28 @@ block below M8.
 Power
 =====
 
-VDD and VSS are stripes on M8 and M9 over the whole outline, with via stacks down to the
-M1 rails and to the M4 power pins of the macros. The block's power pins are its M9
-stripes, and the top-level grid must connect to every one of them. The block's static IR
-drop is analysed from those pins, and the drop in the top-level grid up to them adds to
-it, so the chip budget must leave the specification's 3% per rail for the block itself.
-The block's figure is to be measured.
+VDD and VSS are M9 straps 1.6 um wide over the whole outline, in turn every 3.072 um in
+the free windows between the reserved M7 tracks, with via stacks down to the M1 and M2
+rails and to the M4 power pins of the macros. The block's power pins are its M9 straps,
+and the top-level grid must connect to every one of them along its length. The block's
+static IR drop is analysed from those pins, and the drop in the top-level grid up to them
+adds to it, so the chip budget must leave the specification's 3% per rail for the block
+itself. The ldpc_decoder specification, section Sizes and margins, estimates about 1 mV
+in the rails and stacks and 5.8 mV at a register-file macro. A strap fed only from its
+two ends would add about 12 mV over the 155 um height. The block's figure is to be
+measured.
 
 ============================  ========  ===========  ==========================
 Source                        Count     Each         Total
 ============================  ========  ===========  ==========================
 64x64 register-file macros    8         1.5 mW       12 mW
 256x128 SRAM macros           2         3 mW         6 mW
-standard cells                                       to be measured
+standard cells                                       about 40 mW, estimated
 ============================  ========  ===========  ==========================
 
 The SRAM models carry no power, so the macro figures are estimates. The standard-cell
-power is taken from the activity of the testbench's workload run and is to be measured.
+power will be taken from the activity of the testbench's workload run and is to be
+measured.
 
 Clocks and resets
 =================
@@ -97,17 +105,21 @@ In mode shift both clocks run at 10 ns (100 MHz). core_rst_n and fab_rst_n are a
 low, asserted asynchronously and synchronized inside the block. Each must be held low for
 at least four cycles of its own clock while both clocks run, and they may be applied
 alone or together. A reset of one domain alone leaves the other domain running, as the
-ldpc_decoder specification, section Resets, describes. The decoded-output stream has no
-start marker, so the host buffer's receiver should be reset with core_rst_n.
+ldpc_decoder specification, section Resets, describes. sd_ready and dec_valid follow
+core_rst_n, and ahb_hreadyout and ahb_hresp follow fab_rst_n, through the reset
+synchronizer's asynchronous clear and an AND gate, so each of those outputs has a path
+from its reset pin. The decoded-output stream has no start marker, so the host buffer's
+receiver should be reset with core_rst_n.
 
 Scan
 ====
 
 The block has 40 scan chains on scan_in[39:0] and scan_out[39:0]. Chains 0 to 37 hold
 core-domain flops and shift on core_clk, and chains 38 and 39 hold fabric-domain flops and
-shift on fab_clk. Each chain holds at most 800 flops, and the chain lengths are to be
-measured. scan_en selects shift and is also the test enable of every clock gate, so the
-gated clocks run during shift. In functional use scan_en must be 0.
+shift on fab_clk. Each chain holds at most 800 flops. At the first placement (run
+place_1) the core chains held 516 to 520 flops and the fabric chains 422 and 423. scan_en
+selects shift and is also the test enable of every clock gate, so the gated clocks run
+during shift. In functional use scan_en must be 0.
 
 Port budgets
 ============
@@ -124,6 +136,12 @@ Ports       Clock      Input delay  Output delay
 all, shift  both       2.5 ns       2.5 ns
 ==========  =========  ===========  ============
 
-Every ``sd_`` and ``dec_`` output is driven from a flop, and every such input passes
-through at most a few gates to a flop. Timing results of the block against these budgets
-are to be measured.
+Every ``sd_`` and ``dec_`` output is driven from a flop, sd_ready and dec_valid through
+their reset gate, and every such input passes through at most a few gates to a flop. Counted from the clock edge at the pin,
+943 - 425 - 30 ps leaves 488 ps inside the block. A ``dec_`` output register gets its
+clock after the insertion delay L of the tree, so 488 ps - L remains for the register and
+the path to the pin. L is about 300 ps by estimate and is measured at sign-off (to be
+measured). The constraints refer the port delays to the mean clock arrival of the
+domain's registers, so the top level must balance its clock to the block's insertion
+delay, which the Liberty model carries. Timing results of the block against these
+budgets are to be measured.
