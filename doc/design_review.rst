@@ -5,8 +5,13 @@ ldpc_decoder design review
 The architecture was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R9 are the
 faults found in that review, and rows S1 to S5 those found in a second review of the
-corrected architecture. Row A1 records a later change to the architecture. Every fix is part of
-the ldpc_decoder specification. Bench runs are named by their test (test=NAME).
+corrected architecture. Row A1 records a later change to the architecture, and the
+changed plan was reviewed again (section Changed plan). Every fix is part of the
+ldpc_decoder specification or the ldpc_decoder interface. Bench runs are named by their
+test (test=NAME).
+
+Architecture
+============
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +77,9 @@ the ldpc_decoder specification. Bench runs are named by their test (test=NAME).
      - serious
      - Every macro unrotated (R0 or MY), the channel pair facing at mid-west with the
        loader between.
-     - The floorplan check of macro orientations, and a trial global and detailed route
-       without pin-access faults before the outline freezes (not yet run)
+     - The floorplan check of macro orientations, and the trial route of the first
+       placement, which found an access point for every macro pin (run record Macro pin
+       access and the floorplan check)
    * - R7
      - Both units fetched from the single-port channel macro at t = 0, 10, ... 60, seven
        collisions a slot.
@@ -139,5 +145,146 @@ the ldpc_decoder specification. Bench runs are named by their test (test=NAME).
      - change
      - The merge is in ``check_bank``. The unit sends its four entries and syndrome term
        per port to the bank, and the loop stays inside one bank.
-     - test=hazard and test=workload, bit-exact with the model. The timing of the merge
-       loop at sign-off is to be measured.
+     - test=hazard and test=workload, bit-exact with the model. At the first placement
+       (run place_1) the merge path had 63.8 ps of slack, and its timing at sign-off is
+       to be measured.
+
+Changed plan
+============
+
+The specification and the interface, as changed by row A1 and by the first RTL, were
+reviewed again in the same way. Rows F1 to F14 are the faults found. Where the RTL
+already held, the fix column says so, and the documents now state what it does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With the core enabled and idle, CTRL writes of 0, 1 and 0 in consecutive cycles
+       raised REQ again on a stale synchronized ACK, so the core pulsed ACK and WRITABLE
+       was 1 for one fabric cycle while a codeword could start.
+     - serious
+     - REQ rises only when ENABLE is 1 and the synchronized ACK is 0, and falls only
+       when ENABLE is 0 and the synchronized ACK is 1, so ACK never pulses.
+     - test=reset_phases, with enable pulses over the phase offsets of the two clocks
+       and STATUS polled every cycle (not yet seen passing)
+   * - F2
+     - A reset asserted just after a clock edge left sd_ready, dec_valid and
+       ahb_hreadyout at their register values until the next edge, so a transfer could
+       complete into a domain already in reset.
+     - serious
+     - sd_ready, dec_valid, ahb_hreadyout and ahb_hresp are ANDed with the synchronized
+       reset, which asserts asynchronously. sd_ready and ahb_hreadyout rise at the third
+       edge after the reset input rises.
+     - test=core_reset and test=fabric_reset, with an access in the first cycle after
+       each reset
+   * - F3
+     - The boundary table carried kill with the merge inputs, which are registered
+       before the verdict, so after an even iteration the first speculative column would
+       write and push and shift 128 output symbols.
+     - serious
+     - Held in the RTL. The verdict register acts directly, and kill in E + 14 gates the
+       write enable, push and forwarding of the first speculative column, which is
+       already in W. The specification's text and boundary table are corrected.
+     - test=stop, bit-exact, with codewords that converge after iterations 1 and 2
+   * - F4
+     - A core reset within about 4 core cycles after a status beat cleared the done
+       request before the fabric sampled it, so a codeword that was sent was not
+       counted.
+     - minor
+     - None in the RTL, because the loss needs a reset inside the handshake. The
+       interface states that such a codeword may or may not be counted.
+     - test=reset_phases, with the core reset stepped through the counter handshake
+       from the status beat on
+   * - F5
+     - The reset value of the core's REQ synchronizer was not given, and a value of 1
+       would let a core reset while WRITABLE raise ACK and drop WRITABLE with ENABLE at
+       0.
+     - minor
+     - Held in the RTL. The synchronizer resets to 0, which the specification now
+       states.
+     - test=reset_phases, with the core reset in each phase of the enable handshake
+   * - F6
+     - Both fabric-reset rows said that a loaded codeword stays loaded, yet the core
+       sees REQ fall a few core cycles after the fabric reset, and a codeword that
+       reaches its start in that window starts and runs.
+     - minor
+     - Both rows now allow that start, as the row for clearing ENABLE already did.
+     - test=fabric_reset, which accepts either outcome in the window
+   * - F7
+     - With LIMIT even and no codeword to start, the output-only pass starts in E while
+       slot 0 still pushes until E + 13, so a pop in the step's own cycle would send a
+       decision of the previous iteration.
+     - minor
+     - Held in the RTL. Pass steps travel the stages like columns and pop in their cycle
+       14, after the last push. The specification now states it.
+     - test=stop, with codewords that reach an even limit with no codeword waiting
+   * - F8
+     - After a reset no codeword has output pending, yet the first codeword's first
+       iteration would send 2,048 decisions from a store of unknown content.
+     - minor
+     - Held in the RTL. An output-pending flag, cleared by every reset, decides whether a
+       first iteration sends output. The specification now states it.
+     - test=core_reset, in which the first codeword after each reset gives exactly its
+       own 129 beats
+   * - F9
+     - With one unit, a depth counted by slot gave column (2p + 1, t = 0) a depth of 14
+       in its own block, where the entry it needs is the oldest.
+     - minor
+     - Held in the RTL. The store has one block per block column, and the depth counts
+       live columns of the same block column.
+     - A testbench run with ``COLUMN_UNITS`` = 1, still to be added (the testbench is
+       built with 2)
+   * - F10
+     - A write-back match in a column's cycle 0 or 1 had no carried copy to land in,
+       because the read word is registered only at the end of cycle 1.
+     - minor
+     - Held in the RTL. The bank keeps a side register that captures W on such a match
+       and replaces the build copy in cycle 2. An assertion checks that it never meets
+       a second match.
+     - test=hazard, with shifts that put one check in consecutive cycles at slot
+       boundaries
+   * - F11
+     - The first fetch of the next codeword comes before E, so a start allowed whenever
+       its macro is complete in E could meet the loader's last write on the single
+       port.
+     - minor
+     - Held in the RTL. The next codeword is taken only if its macro is complete in
+       E - 5, when the next slot is planned. The loader raises cw_ready the cycle after
+       its last write, and the first fetch follows the take by one cycle. A codeword
+       completed later waits for the output-only pass.
+     - The SRAM wrapper's one-access check and the loader's take assertion in every
+       run. A run that sweeps the last beat over the cycles around E - 5 is still to be
+       added.
+   * - F12
+     - The port budget of 488 ps was counted from the clock at the pin, but the ``dec_``
+       output registers get their clock after the insertion delay of the tree, about
+       300 ps by estimate.
+     - minor
+     - The specification derives the ``dec_`` budget as 488 ps minus the insertion
+       delay L, and the ``sd_`` hold check against L.
+     - The sign-off port budget check on the routed block (to be measured)
+   * - F13
+     - The interface promised a zero-wait OKAY for every read yet listed ERROR for
+       unmapped reads, and it did not say whether a LIMIT or TABLE write with a wrong
+       size waits before its ERROR.
+     - minor
+     - The interface gives the response of each transfer as built. Reads of mapped
+       registers and CTRL writes get a zero-wait OKAY, address, size, alignment and
+       read-only errors the two-cycle ERROR at once, and LIMIT and TABLE writes one wait
+       state before OKAY or ERROR.
+     - test=ahb, and the register block's unit testbench
+   * - F14
+     - The sizes gave no power grid or IR drop against the 3% limit, and with power on
+       M9 alone a strap pitch of 40 um would already drop about 21.6 mV.
+     - minor
+     - The specification derives the grid as built, M9 straps 1.6 um wide every 6.144 um
+       for each net with stacks to the M1 and M2 rails, and estimates about 1 mV in the
+       rails and stacks and 5.8 mV at a register-file macro against 18.9 mV.
+     - The sign-off static IR analysis (to be measured)
