@@ -189,9 +189,10 @@ already held, the fix column says so, and the documents now state what it does.
        before the verdict, so after an even iteration the first speculative column would
        write and push and shift 128 output symbols.
      - serious
-     - Held in the RTL. The verdict register acts directly, and kill in E + 14 gates the
-       write enable, push and forwarding of the first speculative column, which is
-       already in W. The specification's text and boundary table are corrected.
+     - Held in the RTL. The verdict register acts directly. Kill in E + 14 gates the
+       write enable and the push of the first speculative column, which is already in
+       W, and every column that W could forward to is killed in the same cycle. The
+       specification's text and boundary table are corrected.
      - test=stop, bit-exact, with codewords that converge after iterations 1 and 2
    * - F4
      - A core reset within about 4 core cycles after a status beat cleared the done
