@@ -664,7 +664,8 @@ the synchronized ACK and the synchronized BUSY are all 0. The core can start a c
 only with ACK at 1, raises ACK only after seeing REQ, and keeps ACK at 1 while IN_USE is
 set. From the first cycle in which the core could start a codeword until its last output
 has left, the fabric therefore refuses protected writes. The core reads TABLE and LIMIT
-only while IN_USE is set, and it captures LIMIT at the codeword start, so both are stable
+in the cycle in which it decides a start, with the synchronized REQ and ACK at 1, and
+later only while IN_USE is set. It captures LIMIT at the start, so both are stable
 whenever the core samples them. Clearing ENABLE, by a write or a fabric reset, lets the
 codeword in decode finish.
 
