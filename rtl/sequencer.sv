@@ -316,9 +316,11 @@ module sequencer
       ack <= 1'b0;
       in_use <= 1'b0;
     end else begin
+      // hold the acknowledge through the take cycle, because in-use is set only after it and
+      // the fabric would otherwise see both low while a codeword starts
       if (req_synced) begin
         ack <= 1'b1;
-      end else if (!in_use) begin
+      end else if (!in_use && !cw_take) begin
         ack <= 1'b0;
       end
       if (cw_take) begin
