@@ -11,7 +11,7 @@ NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 VT_LIST ?= $(SYNTH_VT)
 export BUILD_DIR THREADS VT_LIST NETLIST PNR_HOOKS
 
-.PHONY: synth floorplan place cts route finish gds views signoff check-floorplan trial-route congestion clean FORCE
+.PHONY: synth floorplan place cts route finish gds views picture signoff check-floorplan trial-route congestion clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -28,6 +28,9 @@ $(BUILD_DIR)/views/$(TOP).%.lib: $(BUILD_DIR)/13_finish.odb flow/views.tcl
 	mkdir -p $(dir $@)
 	cp constraints/func.sdc constraints/shift.sdc $(dir $@)
 	VIEW_CORNER=$* $(PNR) flow/views.tcl > $(BUILD_DIR)/views/$*.log 2>&1 || { tail -20 $(BUILD_DIR)/views/$*.log; exit 1; }
+
+picture: $(BUILD_DIR)/final.gds
+	PICTURE=$(BUILD_DIR)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 signoff: $(NETLIST) $(BUILD_DIR)/final.gds
 	signoff run signoff/$(TOP).toml
