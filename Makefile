@@ -11,7 +11,7 @@ NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 VT_LIST ?= $(SYNTH_VT)
 export BUILD_DIR THREADS VT_LIST NETLIST PNR_HOOKS
 
-.PHONY: synth floorplan place cts route finish gds views picture signoff check-floorplan trial-route congestion clean FORCE
+.PHONY: synth floorplan place cts route finish gds views picture signoff check-floorplan trial-route congestion equiv clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -94,6 +94,10 @@ check-floorplan: $(BUILD_DIR)/1_floorplan.odb $(BUILD_DIR)/9_repair_timing.odb
 
 trial-route: $(BUILD_DIR)/9_repair_timing.odb
 	CHECK_DB=$(BUILD_DIR)/9_repair_timing.odb $(PNR) scripts/trial_route.tcl > $(BUILD_DIR)/trial_route.log 2>&1 || { tail -20 $(BUILD_DIR)/trial_route.log; exit 1; }
+
+# the netlist of the flow up to the stitched chains against the RTL, with scan_en held low
+equiv: $(NETLIST) $(BUILD_DIR)/7_scan_stitch.odb
+	$(EQUIV)
 
 congestion: $(BUILD_DIR)/11_global_route.odb
 	CHECK_DB=$(BUILD_DIR)/11_global_route.odb $(PNR) scripts/congestion.tcl

@@ -109,4 +109,20 @@ foreach inst [concat $channel {*}$banks] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# rows shorter than the tap distance, as between facing macros, get endcaps alone, and sign-off found their n-wells untapped, so each gets a tap of its own in the middle
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set site_dbu [expr {round($site_width * $dbu)}]
+set short_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box dx] >= round($tap_distance * $dbu)} continue
+  set x [expr {[$box xMin] + ([$box dx] / 2 / $site_dbu) * $site_dbu}]
+  set tap [odb::dbInst_create $block $tap_master "TAP_short_row_$short_rows"]
+  $tap setOrient [$row getOrient]
+  $tap setLocation $x [$box yMin]
+  $tap setPlacementStatus LOCKED
+  incr short_rows
+}
+puts "macros: $short_rows taps in short rows"
+
 save_stage 2_macros
