@@ -23,6 +23,6 @@ define EQUIV
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e "s|TOP|$(TOP)|g" -e "s|LIBS|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|" -e "s|,]|]|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && eqcheck --config job.yaml --threads $(THREADS) > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	sed -e "s|THREADS|$(THREADS)|" -e "s|TOP|$(TOP)|g" -e "s|LIBS|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|" -e "s|,]|]|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 endef
