@@ -103,4 +103,4 @@ congestion: $(BUILD_DIR)/11_global_route.odb
 	CHECK_DB=$(BUILD_DIR)/11_global_route.odb $(PNR) scripts/congestion.tcl
 
 clean:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(SYNTH_DIR)

@@ -45,14 +45,14 @@ proc source_flops {iterm} {
 
 # chains of one column each, up the west half of the column and down the east half, so both ends face the south edge
 proc order_chains {flops count} {
-  set flops [lsort -integer -command {apply {{a b} {expr {[lindex [center_of $a] 0] - [lindex [center_of $b] 0]}}}} $flops]
+  set flops [lsort -command {apply {{a b} {expr {[lindex [center_of $a] 0] - [lindex [center_of $b] 0]}}}} $flops]
   set chains {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set column [lrange $flops [expr {$chain * [llength $flops] / $count}] [expr {($chain + 1) * [llength $flops] / $count - 1}]]
     set half [expr {[llength $column] / 2}]
     set by_y {apply {{a b} {expr {[lindex [center_of $a] 1] - [lindex [center_of $b] 1]}}}}
-    set up [lsort -integer -command $by_y [lrange $column 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -command $by_y [lrange $column $half end]]
+    set up [lsort -command $by_y [lrange $column 0 [expr {$half - 1}]]]
+    set down [lsort -decreasing -command $by_y [lrange $column $half end]]
     lappend chains [concat $up $down]
   }
   return $chains
@@ -120,6 +120,8 @@ foreach chain $chains {
   puts [format "scan_stitch: chain %2d %s %4d flops" $index [expr {$index < $core_chains ? "core" : "fab "}] [llength $chain]]
   if {[llength $chain] > $chain_limit} {
     error "scan_stitch: chain $index holds [llength $chain] flops, over the limit of $chain_limit"
+  } elseif {[llength $chain] > $chain_plan} {
+    puts "scan_stitch: chain $index holds [llength $chain] flops, over the planned $chain_plan"
   }
   incr index
 }
