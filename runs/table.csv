@@ -6,4 +6,4 @@ place_1,place,41.6,0.0,429.6,,0,,12669,51.4,first_placement.rst
 place_1_rotated_macro,trial route,,,,,,,,,pin_access.rst
 route_1,signoff timing,43.0,0.0,,-27.7,0,0,13230,,first_route.rst
 route_2,signoff timing,46.2,0.0,,6.1,0,0,13151,53.1,first_route.rst
-route_3,signoff lvs,16.5,0.0,,4.2,0,0,,,wells_and_equivalence.rst
+route_3,signoff timing and decks,27.6,0.0,,5.4,0,0,13191,,wells_and_equivalence.rst

@@ -37,6 +37,10 @@ equivalence         no answer, 17   equivalent, 36 s
                     min
 ==================  ==============  ==================
 
-Setup slack at the finish stage moved from +25.9 to +16.5 ps with the new taps
-(flow estimate after extraction). Sign-off timing has not been rerun on this
-layout.
+With the new taps, sign-off of the routed layout passed timing, clocks,
+electrical, placement, grid, macros, routing, DRC (on 71 of 352 windows) and
+LVS, with setup +27.6 ps and hold +5.4 ps. Power and IR drop did not run,
+because the testbench that gives the activity did not compile in the
+simulator of the sign-off run::
+
+  error run: make exited with 2: Vbench___024root__0.cpp:175:79: error: '__Vfork_1__sync' was not declared in this scope
