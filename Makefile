@@ -11,7 +11,9 @@ NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 VT_LIST ?= $(SYNTH_VT)
 export BUILD_DIR THREADS VT_LIST NETLIST PNR_HOOKS
 
-.PHONY: synth floorplan place cts route finish gds views picture signoff check-floorplan trial-route congestion equiv clean FORCE
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: test ci model-test unit-test bench-check early synth floorplan place cts route finish gds views picture signoff check-floorplan trial-route congestion equiv clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -104,3 +106,20 @@ congestion: $(BUILD_DIR)/11_global_route.odb
 
 clean:
 	rm -rf $(BUILD_DIR) $(SYNTH_DIR)
+
+# the test command: model, unit benches, the bench with its mutants, the flow through placement with its checks,
+# equivalence of the placed netlist and the early sign-off of the placed layout
+test: ci
+ci: model-test unit-test bench-check check-floorplan equiv early
+
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+unit-test:
+	sh tests/unit/run.sh
+
+bench-check:
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out build/signoff_ci
+
+early: $(BUILD_DIR)/9_repair_timing.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/9_repair_timing.def --out build/signoff_early
