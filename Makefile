@@ -5,6 +5,7 @@ FUNC_SDC := constraints/func.sdc
 MACROS := fakeregfile_64x64 fakeram_256x128
 
 include tools/tools.mk
+include tools/checks.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
@@ -13,7 +14,7 @@ export BUILD_DIR THREADS VT_LIST NETLIST PNR_HOOKS
 
 CI_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: test ci model-test unit-test bench-check early synth floorplan place cts route finish gds views picture signoff check-floorplan trial-route congestion equiv clean FORCE
+.PHONY: test ci model-test unit-test bench-check early scan-flush xprop layout-targets synth floorplan place cts route finish gds views picture signoff check-floorplan trial-route congestion equiv clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -34,8 +35,12 @@ $(BUILD_DIR)/views/$(TOP).%.lib: $(BUILD_DIR)/13_finish.odb flow/views.tcl
 picture: $(BUILD_DIR)/final.gds
 	PICTURE=$(BUILD_DIR)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
+# the whole sign-off: the command, then the project's own checks of the final layout
 signoff: $(NETLIST) $(BUILD_DIR)/final.gds
-	signoff run signoff/$(TOP).toml
+	status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) congestion scan-flush xprop layout-targets || status=1; \
+	exit $$status
 
 # a stage reruns only when the content of its inputs changes
 define content_sum
@@ -123,3 +128,20 @@ bench-check:
 
 early: $(BUILD_DIR)/9_repair_timing.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/9_repair_timing.def --out build/signoff_early
+
+SIM_DIR := build/sim
+GATE_MODELS := tb/models/fakeregfile_64x64.v tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.sv
+
+$(SIM_DIR)/cells.v: $(BUILD_DIR)/13_finish.odb scripts/cell_models.py
+	mkdir -p $(SIM_DIR)
+	python3 scripts/cell_models.py $(BUILD_DIR)/final.v $@ --skip $(GATE_MODELS)
+
+scan-flush: $(SIM_DIR)/cells.v
+	python3 scripts/scan_chains.py $(BUILD_DIR)/final.v $(SIM_DIR)/chains.txt > $(SIM_DIR)/chains.log || { tail -20 $(SIM_DIR)/chains.log; exit 1; }
+	$(call GATE_SIM,scan_flush_tb,$(SIM_DIR)/scan_flush.log,$(SIM_DIR)/cells.v $(GATE_MODELS) $(BUILD_DIR)/final.v tests/scan/scan_flush_tb.sv,+chains=$(SIM_DIR)/chains.txt)
+
+xprop: $(SIM_DIR)/cells.v
+	$(call GATE_SIM,reset_xprop_tb,$(SIM_DIR)/reset_xprop.log,$(SIM_DIR)/cells.v $(GATE_MODELS) $(BUILD_DIR)/final.v tests/xprop/reset_xprop_tb.sv)
+
+layout-targets: $(BUILD_DIR)/13_finish.odb
+	CHECK_DB=$(BUILD_DIR)/final.odb $(PNR) scripts/check_layout_targets.tcl
