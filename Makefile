@@ -12,6 +12,7 @@ NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 VT_LIST ?= $(SYNTH_VT)
 export BUILD_DIR THREADS VT_LIST NETLIST PNR_HOOKS
 
+PICTURE_WIDTH ?= 480
 CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: test ci model-test unit-test bench-check early scan-flush xprop layout-targets synth floorplan place cts route finish gds views picture signoff check-floorplan trial-route congestion equiv clean FORCE
@@ -33,7 +34,7 @@ $(BUILD_DIR)/views/$(TOP).%.lib: $(BUILD_DIR)/13_finish.odb flow/views.tcl
 	VIEW_CORNER=$* $(PNR) flow/views.tcl > $(BUILD_DIR)/views/$*.log 2>&1 || { tail -20 $(BUILD_DIR)/views/$*.log; exit 1; }
 
 picture: $(BUILD_DIR)/final.gds
-	PICTURE=$(BUILD_DIR)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+	PICTURE=$(BUILD_DIR)/layout.png PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 # the whole sign-off: the command, then the project's own checks of the final layout
 signoff: $(NETLIST) $(BUILD_DIR)/final.gds

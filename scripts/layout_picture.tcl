@@ -12,4 +12,8 @@ set options {}
 foreach layer {M8 M9 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image {*}$options -width 800 $::env(PICTURE)
+set width 800
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image {*}$options -width $width $::env(PICTURE)
