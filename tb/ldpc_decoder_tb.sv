@@ -465,6 +465,11 @@ module ldpc_decoder_tb;
     wait_status(STATUS_IDLE, 40 * limit_budget(), what);
   endtask
 
+  // core cycles in which a codeword at the limit decodes and sends its output
+  function automatic int decode_cycles(input int limit);
+    return (limit + 1) * 2304 / COLUMN_UNITS + 400;
+  endfunction
+
   // fabric cycles long enough for a whole codeword at the iteration limit
   function automatic int limit_budget();
     return 31 * 1152 / 2;
@@ -517,19 +522,65 @@ module ldpc_decoder_tb;
     #(fab_period * fraction());
     assert_core_reset();
     assert_fab_reset();
-    fork
-      begin
-        repeat (RESET_CYCLES) @(posedge core_clk);
-        #(core_period * fraction());
-        core_rst_n = 1'b1;
-      end
-      begin
-        repeat (RESET_CYCLES) @(posedge fab_clk);
-        #(fab_period * fraction());
-        release_fab_reset();
-      end
-    join
+    start_core_reset(-1);
+    start_fab_reset(-1);
+    finish_resets();
   endtask
+
+  // Resets run beside the test thread, which asks for one and goes on with its
+  // accesses. A delay of -1 releases a reset that is already asserted.
+  int core_reset_delay = 0;
+  int fab_reset_delay = 0;
+  bit core_reset_busy = 1'b0;
+  bit fab_reset_busy = 1'b0;
+
+  task automatic start_core_reset(input int delay);
+    core_reset_delay = delay;
+    core_reset_busy = 1'b1;
+  endtask
+
+  task automatic start_fab_reset(input int delay);
+    fab_reset_delay = delay;
+    fab_reset_busy = 1'b1;
+  endtask
+
+  task automatic finish_resets();
+    while (core_reset_busy || fab_reset_busy) @(posedge fab_clk);
+  endtask
+
+  initial forever begin
+    while (!core_reset_busy) @(posedge core_clk);
+    if (core_reset_delay >= 0) begin
+      repeat (core_reset_delay) @(posedge core_clk);
+      pulse_core_reset();
+    end else begin
+      repeat (RESET_CYCLES) @(posedge core_clk);
+      #(core_period * fraction());
+      core_rst_n = 1'b1;
+    end
+    core_reset_busy = 1'b0;
+  end
+
+  initial forever begin
+    while (!fab_reset_busy) @(posedge fab_clk);
+    if (fab_reset_delay >= 0) begin
+      repeat (fab_reset_delay) @(posedge fab_clk);
+      pulse_fab_reset();
+    end else begin
+      repeat (RESET_CYCLES) @(posedge fab_clk);
+      #(fab_period * fraction());
+      release_fab_reset();
+    end
+    fab_reset_busy = 1'b0;
+  end
+
+  // port samples taken between edges
+  bit input_seen = 1'b0;
+  bit output_seen = 1'b0;
+  logic last_seen;
+  int tag_seen;
+  int tag_beat_seen;
+  logic [64:0] beat_seen;
 
   // soft-data source
 
@@ -647,6 +698,20 @@ module ldpc_decoder_tb;
     end
   end
 
+  // the held last beat goes some core cycles after the request
+  bit release_busy = 1'b0;
+  int release_delay = 0;
+
+  initial forever begin
+    while (!release_busy) @(posedge core_clk);
+    repeat (release_delay) @(posedge core_clk);
+    release_last = 1'b1;
+    while (source_holding || !source_idle()) @(posedge core_clk);
+    hold_last = 1'b0;
+    release_last = 1'b0;
+    release_busy = 1'b0;
+  end
+
   // decoded-output sink
 
   typedef enum int {
@@ -707,12 +772,6 @@ module ldpc_decoder_tb;
   realtime last_output_time = 0.0;
 
   // ports are sampled between edges, and a transfer counts at the next rising edge unless the reset is then low
-  bit input_seen = 1'b0;
-  bit output_seen = 1'b0;
-  logic last_seen;
-  int tag_seen;
-  int tag_beat_seen;
-  logic [64:0] beat_seen;
 
   always @(negedge core_clk) begin
     input_seen = sd_valid && sd_ready === 1'b1;
@@ -1003,19 +1062,10 @@ module ldpc_decoder_tb;
 
   // the first access is presented during the reset and taken in the first cycle out of it
   task automatic power_on();
-    fork
-      begin
-        repeat (RESET_CYCLES + pick(0, 4)) @(posedge core_clk);
-        #(core_period * fraction());
-        core_rst_n = 1'b1;
-      end
-      begin
-        repeat (RESET_CYCLES + pick(0, 2)) @(posedge fab_clk);
-        #(fab_period * fraction());
-        release_fab_reset();
-      end
-      expect_register(STATUS, STATUS_RESET, "first access after reset");
-    join
+    start_core_reset(-1);
+    start_fab_reset(-1);
+    expect_register(STATUS, STATUS_RESET, "first access after reset");
+    finish_resets();
     expect_register(CTRL, 32'h0, "reset value");
     expect_register(DONE_COUNT, 32'h0, "reset value");
     expect_register(FAIL_COUNT, 32'h0, "reset value");
@@ -1160,14 +1210,11 @@ module ldpc_decoder_tb;
     end
     decoding = last_loaded;
     wait_core(pick(320, 600));
-    fork
-      pulse_fab_reset();
-      begin
-        while (fab_rst_n !== 1'b0) @(posedge fab_clk);
-        expect_register(STATUS, STATUS_RESET, "first access after the fabric reset");
-        expect_register(DONE_COUNT, 32'h0, "counter after the fabric reset");
-      end
-    join
+    start_fab_reset(0);
+    while (fab_rst_n !== 1'b0) @(posedge fab_clk);
+    expect_register(STATUS, STATUS_RESET, "first access after the fabric reset");
+    expect_register(DONE_COUNT, 32'h0, "counter after the fabric reset");
+    finish_resets();
     expect_register(CTRL, 32'h0, "after the fabric reset");
     expect_register(FAIL_COUNT, 32'h0, "after the fabric reset");
 
@@ -1190,7 +1237,7 @@ module ldpc_decoder_tb;
 
     // the codeword that was loaded waits for the next enable
     table_open = 1'b1;
-    wait_core(2500);
+    wait_core(decode_cycles(case_limit[0]));
     expect_register(STATUS, STATUS_IDLE, "disabled after the fabric reset");
     table_open = 1'b0;
     ahb_write(CTRL, 32'h1);
@@ -1198,20 +1245,14 @@ module ldpc_decoder_tb;
     check_counters("after the codewords that waited");
 
     // fabric resets while idle, with a table write and then an enable in the first cycle after
-    fork
-      pulse_fab_reset();
-      begin
-        while (fab_rst_n !== 1'b0) @(posedge fab_clk);
-        ahb_write(TABLE_BASE + 12'h0cc, table_now[51]);
-      end
-    join
-    fork
-      pulse_fab_reset();
-      begin
-        while (fab_rst_n !== 1'b0) @(posedge fab_clk);
-        ahb_write(CTRL, 32'h1);
-      end
-    join
+    start_fab_reset(0);
+    while (fab_rst_n !== 1'b0) @(posedge fab_clk);
+    ahb_write(TABLE_BASE + 12'h0cc, table_now[51]);
+    finish_resets();
+    start_fab_reset(0);
+    while (fab_rst_n !== 1'b0) @(posedge fab_clk);
+    ahb_write(CTRL, 32'h1);
+    finish_resets();
     expect_register(CTRL, 32'h1, "write in the first cycle after a fabric reset");
     send(case_first[0]);
     wait_drained("after the idle fabric reset");
@@ -1264,13 +1305,11 @@ module ldpc_decoder_tb;
           pulse_fab_reset();
         end
         default: begin
-          fork
-            pulse_fab_reset();
-            begin
-              wait_core(pick(1, 10));
-              pulse_core_reset();
-            end
-          join
+          start_fab_reset(0);
+          while (fab_rst_n !== 1'b0) @(posedge fab_clk);
+          wait_core(pick(1, 10));
+          pulse_core_reset();
+          finish_resets();
         end
       endcase
       check_code("kept over both resets");
@@ -1390,27 +1429,19 @@ module ldpc_decoder_tb;
     send(codeword);
     while (!source_holding) @(posedge core_clk);
     @(posedge fab_clk);
-    fork
-      begin
-        repeat (delay) @(posedge core_clk);
-        release_last = 1'b1;
-        while (source_holding || !source_idle()) @(posedge core_clk);
-        hold_last = 1'b0;
-        release_last = 1'b0;
-      end
-      begin
-        transfers.delete();
-        transfers.push_back(make_transfer(1'b1, CTRL, 32'h0));
-        for (int k = 0; k < 4; k++) begin
-          transfers.push_back(make_transfer(1'b1, TABLE_BASE + 12'(4 * (first_entry + k)), disturbed(first_entry + k)));
-        end
-        run_transfers();
-        accepted = 1'b0;
-        for (int k = 1; k <= 4; k++) begin
-          accepted |= !transfers[k].error;
-        end
-      end
-    join
+    release_delay = delay;
+    release_busy = 1'b1;
+    transfers.delete();
+    transfers.push_back(make_transfer(1'b1, CTRL, 32'h0));
+    for (int k = 0; k < 4; k++) begin
+      transfers.push_back(make_transfer(1'b1, TABLE_BASE + 12'(4 * (first_entry + k)), disturbed(first_entry + k)));
+    end
+    run_transfers();
+    accepted = 1'b0;
+    for (int k = 1; k <= 4; k++) begin
+      accepted |= !transfers[k].error;
+    end
+    while (release_busy) @(posedge core_clk);
 
     // keep writing until the table opens
     start = core_edges;
@@ -1428,7 +1459,7 @@ module ldpc_decoder_tb;
 
     // a codeword that was in decode when the table opened would show here
     table_open = 1'b1;
-    wait_core(1500);
+    wait_core(decode_cycles(case_limit[0]));
     table_open = 1'b0;
     transfers.delete();
     for (int k = 0; k < 4; k++) begin
@@ -1473,7 +1504,7 @@ module ldpc_decoder_tb;
     end
     table_open = 1'b1;
     program_code(1, case_limit[0], "second table");
-    wait_core(1000);
+    wait_core(decode_cycles(case_limit[0]));
     table_open = 1'b0;
     ahb_write(CTRL, 32'h1);
     wait_drained("table switch");
@@ -1722,7 +1753,7 @@ module ldpc_decoder_tb;
   endtask
 
   initial begin
-    int unsigned seed = 1;
+    int unsigned seed;
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("cases=%s", cases_root));
@@ -1750,8 +1781,10 @@ module ldpc_decoder_tb;
   end
 
   initial begin
-    int limit_us = 3000;
-    void'($value$plusargs("watchdog_us=%d", limit_us));
+    int limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
+      limit_us = 3000;
+    end
     #(real'(limit_us) * 1000.0);
     fail($sformatf("watchdog: the run passed %0d us", limit_us));
     $finish;
