@@ -41,17 +41,17 @@
     "data": ["tests/cases"],
     "seconds": 10,
     "plusargs": [
-      "+test=workload +phase_ps=137.3",
-      "+test=stop +phase_ps=911.7 +seed=2",
-      "+test=backpressure +phase_ps=1402.3 +seed=3",
-      "+test=hazard +phase_ps=2217.1 +seed=4",
-      "+test=core_reset +phase_ps=603.9 +seed=5",
-      "+test=fabric_reset +phase_ps=1777.7 +seed=6",
-      "+test=reset_sweep +phase_ps=333.3 +seed=7",
-      "+test=retable +phase_ps=1234.3 +seed=8",
-      "+test=ahb +phase_ps=2049.9 +seed=9",
-      "+test=framing +phase_ps=77.7 +seed=10",
-      "+test=ties +phase_ps=1650.1 +seed=11"
+      "+test=workload +phase_ps=137",
+      "+test=stop +phase_ps=911 +seed=2",
+      "+test=backpressure +phase_ps=1402 +seed=3",
+      "+test=hazard +phase_ps=2217 +seed=4",
+      "+test=core_reset +phase_ps=603 +seed=5",
+      "+test=fabric_reset +phase_ps=1777 +seed=6",
+      "+test=reset_sweep +phase_ps=333 +seed=7",
+      "+test=retable +phase_ps=1234 +seed=8",
+      "+test=ahb +phase_ps=2049 +seed=9",
+      "+test=framing +phase_ps=77 +seed=10",
+      "+test=ties +phase_ps=1650 +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

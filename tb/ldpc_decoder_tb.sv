@@ -23,9 +23,6 @@ module ldpc_decoder_tb;
   localparam logic [11:0] FAIL_COUNT = 12'h014;
   localparam logic [11:0] TABLE_BASE = 12'h100;
 
-  localparam logic [31:0] STATUS_BUSY = 32'h1;
-  localparam logic [31:0] STATUS_ACK = 32'h2;
-  localparam logic [31:0] STATUS_WRITABLE = 32'h4;
   localparam logic [31:0] STATUS_RESET = 32'h3;
   localparam logic [31:0] STATUS_IDLE = 32'h4;
   localparam logic [31:0] STATUS_ENABLED = 32'h2;
@@ -53,13 +50,13 @@ module ldpc_decoder_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
-  // a phase with a fraction of 0.3 ps never meets a core edge
+  // core edges fall on whole and half picoseconds, and the extra 0.2 ps keeps fabric edges off them
   initial begin
     string text;
     if ($value$plusargs("phase_ps=%s", text)) begin
-      fab_phase = text.atoreal() / 1000.0;
+      fab_phase = real'($rtoi(text.atoreal())) / 1000.0;
     end
-    #(fab_phase + 0.0003);
+    #(fab_phase + 0.0002);
     forever #(fab_period / 2.0) fab_clk = ~fab_clk;
   end
 
@@ -209,6 +206,12 @@ module ldpc_decoder_tb;
     if (params[2] != '1) begin
       case_switch = params[2];
       $readmemh({folder, "table2.hex"}, table_two);
+    end
+    for (int i = first * IN_BEATS; i < codewords * IN_BEATS; i++) begin
+      input_beats[i] = '1;
+    end
+    for (int i = first * OUT_BEATS; i < codewords * OUT_BEATS; i++) begin
+      expect_beats[i] = '1;
     end
     $readmemh({folder, "input.hex"}, input_beats, first * IN_BEATS);
     $readmemh({folder, "expect.hex"}, expect_beats, first * OUT_BEATS);
@@ -462,17 +465,12 @@ module ldpc_decoder_tb;
   endtask
 
   task automatic wait_writable(input string what);
-    wait_status(STATUS_IDLE, 40 * limit_budget(), what);
+    wait_status(STATUS_IDLE, decode_cycles(31), what);
   endtask
 
   // core cycles in which a codeword at the limit decodes and sends its output
   function automatic int decode_cycles(input int limit);
     return (limit + 1) * 2304 / COLUMN_UNITS + 400;
-  endfunction
-
-  // fabric cycles long enough for a whole codeword at the iteration limit
-  function automatic int limit_budget();
-    return 31 * 1152 / 2;
   endfunction
 
   // resets
@@ -499,20 +497,20 @@ module ldpc_decoder_tb;
   endtask
 
   // assertion and release fall between edges, so the reset is sampled low on exactly that many rising edges
-  task automatic pulse_core_reset(input int cycles = RESET_CYCLES);
+  task automatic pulse_core_reset();
     @(posedge core_clk);
     #(core_period * fraction());
     assert_core_reset();
-    repeat (cycles) @(posedge core_clk);
+    repeat (RESET_CYCLES) @(posedge core_clk);
     #(core_period * fraction());
     core_rst_n = 1'b1;
   endtask
 
-  task automatic pulse_fab_reset(input int cycles = RESET_CYCLES);
+  task automatic pulse_fab_reset();
     @(posedge fab_clk);
     #(fab_period * fraction());
     assert_fab_reset();
-    repeat (cycles) @(posedge fab_clk);
+    repeat (RESET_CYCLES) @(posedge fab_clk);
     #(fab_period * fraction());
     release_fab_reset();
   endtask
@@ -527,8 +525,7 @@ module ldpc_decoder_tb;
     finish_resets();
   endtask
 
-  // Resets run beside the test thread, which asks for one and goes on with its
-  // accesses. A delay of -1 releases a reset that is already asserted.
+  // resets run beside the test thread on request, and a delay of -1 releases one already asserted
   int core_reset_delay = 0;
   int fab_reset_delay = 0;
   bit core_reset_busy = 1'b0;
@@ -769,10 +766,8 @@ module ldpc_decoder_tb;
   int status_iterations [$];
   bit status_failed [$];
   int status_epoch [$];
-  realtime last_output_time = 0.0;
 
   // ports are sampled between edges, and a transfer counts at the next rising edge unless the reset is then low
-
   always @(negedge core_clk) begin
     input_seen = sd_valid && sd_ready === 1'b1;
     last_seen = sd_last;
@@ -873,7 +868,6 @@ module ldpc_decoder_tb;
                  beat_seen[64], beat_seen[63:0]);
       end
     end
-    last_output_time = $realtime;
     if (out_beat == OUT_BEATS - 1) begin
       status_codeword.push_back(codeword);
       status_time.push_back($realtime);
@@ -1783,7 +1777,7 @@ module ldpc_decoder_tb;
   initial begin
     int limit_us;
     if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
-      limit_us = 3000;
+      limit_us = 1000;
     end
     #(real'(limit_us) * 1000.0);
     fail($sformatf("watchdog: the run passed %0d us", limit_us));
