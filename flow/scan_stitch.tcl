@@ -88,12 +88,17 @@ puts "scan_stitch: [llength $first_stages] synchronizer first stages"
 
 set index 0
 foreach chain $chains {
-  # a chain must not end on a synchronizer's first stage, so such a flop moves up the chain
+  # a chain must not end on a synchronizer's first stage, so the nearest other flop moves to the end
   set last [expr {[llength $chain] - 1}]
-  while {$last > 0 && [lsearch -exact $first_stages [lindex $chain $last]] >= 0} {
-    set before [expr {$last - 1}]
-    set chain [lreplace $chain $before $last [lindex $chain $last] [lindex $chain $before]]
-    incr last -1
+  set tail $last
+  while {$tail > 0 && [lsearch -exact $first_stages [lindex $chain $tail]] >= 0} {
+    incr tail -1
+  }
+  if {$tail < $last} {
+    set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
+  }
+  if {[lsearch -exact $first_stages [lindex $chain end]] >= 0} {
+    error "scan_stitch: chain $index ends on a synchronizer's first stage"
   }
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]
