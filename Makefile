@@ -13,7 +13,7 @@ VT_LIST ?= $(SYNTH_VT)
 export BUILD_DIR THREADS VT_LIST NETLIST PNR_HOOKS
 
 PICTURE_WIDTH ?= 480
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test ci model-test unit-test bench-check early scan-flush xprop layout-targets synth floorplan place cts route finish gds views picture signoff check-floorplan trial-route congestion equiv clean FORCE
 .DELETE_ON_ERROR:
