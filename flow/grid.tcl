@@ -27,24 +27,26 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# straps of M9 stand in the windows between buses, VDD and VSS in turn, so the via stacks keep clear of the buses
+# straps of M9 stand in the windows between buses, a VDD and a VSS strap in every window, so the via stacks keep clear of the buses
+# the gap of 1 um keeps the long straps at the M9 spacing
 # M8 carries no straps, because a strap over the rails cuts the stacks of the rails beneath it
 set window [expr {ceil(($core_lx - $window_start) / $bus_period)}]
-set strap_offset [expr {$window_start + $window * $bus_period + $window_width / 2 - $core_lx}]
-set strap_spacing [expr {$bus_period - $strap_width}]
+set window_centre [expr {$window_start + $window * $bus_period + $window_width / 2 - $core_lx}]
+set strap_offset [expr {$window_centre - ($strap_width + $strap_gap) / 2}]
 
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
-  -pitch [expr {2 * $bus_period}] -offset $strap_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_gap -pitch $bus_period -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 
 # macro grids
+# a bank macro draws about 10 mA through thin M4 pins, so its stacks take a cut every 0.114 um across the strap
+# the kit's M5 to M6 via rule allows one cut only, so the stacks use arrays of the fixed via instead
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo $macro_halo
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch -dont_use_vias M6_M5
 
 pdngen
 

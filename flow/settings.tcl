@@ -48,7 +48,9 @@ set clock_layers M4-M7
 set bus_layer M7
 set bus_share [expr {1.0 / 3}]
 set bus_stripe_tracks 16
-set strap_width 1.6
+set strap_width 0.5
+set strap_gap 1.0
+set stack_cut_pitch 0.114
 
 # scan
 set core_chains 38
