@@ -8,3 +8,5 @@ route_1,signoff timing,43.0,0.0,,-27.7,0,0,13230,,first_route.rst
 route_2,signoff timing,46.2,0.0,,6.1,0,0,13151,53.1,first_route.rst
 route_3,signoff timing and decks,27.6,0.0,,5.4,0,0,13191,,wells_and_equivalence.rst
 signoff_1,full sign-off,27.6,0.0,,5.4,0,0,13191,52.8,signoff_1.rst
+grid_stack_columns,grid,,,,,,,,,power_grid.rst
+route_4,signoff timing and ir,42.0,0.0,,6.3,0,0,13166,52.7,power_grid.rst
