@@ -2,7 +2,7 @@
 Static IR drop at the bank macros
 ==================================
 
-The first full sign-off of the tapped layout (run route_3) failed the static IR
+The first full sign-off (run signoff_1) failed the static IR
 drop on both rails::
 
   FAIL  ir           0 of 2 items passed, 936 s
@@ -60,7 +60,7 @@ power, ir, grid, routing, drc, lvs, crossings, slack, clocks and electrical::
   drop/VSS: 0.74314 % (at most 3), 5.2 mV at g_bank[1].u_bank.g_copy[1].u_sram.u_macro (124.708, 78.72)
 
 =============================  ====================  ====================
-Figure                         Before (route_3)      After (route_4)
+Figure                         Before (signoff_1)    After (route_4)
 =============================  ====================  ====================
 IR drop VDD, worst             36.9 mV (5.27%)       8.53 mV (1.22%)
 IR drop VSS, worst             36.0 mV (5.15%)       5.20 mV (0.74%)
