@@ -27,7 +27,10 @@ end. It now moves the nearest flop that is not a first stage to the end, and sto
 an error if a chain would still end on one.
 
 The drop peaks at the bank register files in the middle band, with power at 104.8 mW
-(the workload run's activity, and the specification's 1.5 mW and 3 mW for the macros).
+from the workload run's activity. Of that, 70.7 mW is counted at the macros: the kit's
+register-file and SRAM Liberty views carry internal power (5.84 mW for each bank macro
+and about 3 mW for each channel macro at this activity), and sign-off adds the
+specification's 1.5 mW and 3 mW on top.
 The record file is written once the other checks pass.
 
 =========================  =================
