@@ -146,8 +146,8 @@ Architecture
      - The merge is in ``check_bank``. The unit sends its four entries and syndrome term
        per port to the bank, and the loop stays inside one bank.
      - test=hazard and test=workload, bit-exact with the model. At the first placement
-       (run place_1) the merge path had 63.8 ps of slack, and its timing at sign-off is
-       to be measured.
+       (run place_1) the merge path had 63.8 ps of slack, and every setup path met at
+       sign-off (run signoff_1, worst +27.6 ps).
 
 Changed plan
 ============
@@ -270,7 +270,8 @@ already held, the fix column says so, and the documents now state what it does.
      - minor
      - The specification derives the ``dec_`` budget as 488 ps minus the insertion
        delay L, and the ``sd_`` hold check against L.
-     - The sign-off port budget check on the routed block (to be measured)
+     - The sign-off clocks and sdc checks passed on the routed block, with a mean
+       insertion delay of 213 ps and port register skew of 8.3 ps (run signoff_1)
    * - F13
      - The interface promised a zero-wait OKAY for every read yet listed ERROR for
        unmapped reads, and it did not say whether a LIMIT or TABLE write with a wrong
@@ -285,7 +286,8 @@ already held, the fix column says so, and the documents now state what it does.
      - The sizes gave no power grid or IR drop against the 3% limit, and with power on
        M9 alone a strap pitch of 40 um would already drop about 21.6 mV.
      - minor
-     - The specification derives the grid as built, M9 straps 1.6 um wide every 6.144 um
-       for each net with stacks to the M1 and M2 rails, and estimates about 1 mV in the
-       rails and stacks and 5.8 mV at a register-file macro against 18.9 mV.
-     - The sign-off static IR analysis (to be measured)
+     - The specification derives the grid as built. The first grid (M9 straps every
+       6.144 um a net, single-cut stacks) dropped 5.27% at the register-file macros
+       (run signoff_1). The grid now has a strap of each net every 3.072 um and
+       multi-cut stacks onto the macro pins.
+     - The sign-off static IR analysis: 1.22% on VDD and 0.74% on VSS (run route_4)

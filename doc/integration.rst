@@ -39,10 +39,10 @@ estimates on the paths through them.
 Outline and pins
 ================
 
-The outline is a landscape rectangle of about 1.4:1. Sized from the first synthesis for
-46% utilization, the core is 217.1 x 155.0 um (run place_1), smaller than the planned
-245 x 175 um because the cell area came out below its estimate. The outline is fixed at
-RTL freeze.
+The outline is a landscape rectangle of 1.40:1, fixed at RTL freeze. The die is
+219.942 x 157.680 um and the core 217.782 x 155.520 um, sized for 46% utilization from
+the first full-size synthesis, smaller than the planned 245 x 175 um because the cell
+area came out below its estimate.
 
 ==========  ===============================================================
 Edge        Pins
@@ -59,7 +59,7 @@ host buffer. Pin layers and positions are given in the LEF.
 Routing over the block
 ======================
 
-The block routes signals on M1 to M7 and power on M9, and leaves M8 empty. A third of
+The block routes signals on M1 to M7 and power straps on M9, and leaves M8 free of straps. A third of
 the M7 tracks
 across the whole outline are kept free by routing blockages, and the top level can route
 its flash-channel buses over the block on them. No other top-level signal may cross the
@@ -68,28 +68,30 @@ block below M8.
 Power
 =====
 
-VDD and VSS are M9 straps 1.6 um wide over the whole outline, in turn every 3.072 um in
-the free windows between the reserved M7 tracks, with via stacks down to the M1 and M2
-rails and to the M4 power pins of the macros. The block's power pins are its M9 straps,
-and the top-level grid must connect to every one of them along its length. The block's
-static IR drop is analysed from those pins, and the drop in the top-level grid up to them
-adds to it, so the chip budget must leave the specification's 3% per rail for the block
-itself. The ldpc_decoder specification, section Sizes and margins, estimates about 1 mV
-in the rails and stacks and 5.8 mV at a register-file macro. A strap fed only from its
-two ends would add about 12 mV over the 155 um height. The block's figure is to be
-measured.
+VDD and VSS are M9 straps 0.5 um wide over the whole outline. Every free window between
+the reserved M7 tracks holds one of each, 1 um apart, so each net has a strap every
+3.072 um. Via stacks run down to the M1 and M2 rails and, with four or five cuts a layer,
+to the M4 power pins of the macros. The block's power pins are its M9 straps (70 VDD and
+71 VSS shapes), and the top-level grid must connect to every one of them along its
+length. The block's static IR drop is analysed from those pins, and the drop in the
+top-level grid up to them adds to it, so the chip budget must leave the specification's
+3% per rail for the block itself. Sign-off measured 1.22% on VDD and 0.74% on VSS (run
+route_4). A strap fed only from its two ends would add about 12 mV over the 155 um
+height.
 
-============================  ========  ===========  ==========================
-Source                        Count     Each         Total
-============================  ========  ===========  ==========================
-64x64 register-file macros    8         1.5 mW       12 mW
-256x128 SRAM macros           2         3 mW         6 mW
-standard cells                                       about 40 mW, estimated
-============================  ========  ===========  ==========================
+============================  ========  ===============  ==========================
+Source                        Count     Each, counted    Total
+============================  ========  ===============  ==========================
+64x64 register-file macros    8         7.34 mW          58.7 mW
+256x128 SRAM macros           2         5.99 mW          12.0 mW
+standard cells and clock                                 34.1 mW
+============================  ========  ===============  ==========================
 
-The SRAM models carry no power, so the macro figures are estimates. The standard-cell
-power will be taken from the activity of the testbench's workload run and is to be
-measured.
+The macro figures are the kit's Liberty internal power at the workload's activity plus
+the specification's estimates of 1.5 mW and 3 mW a macro, which sign-off adds. Both are
+estimates, since the kit's memory views are not characterized. The standard-cell figure
+comes from the workload run of the testbench on the final netlist (run signoff_1, 104.8 mW
+in all).
 
 Clocks and resets
 =================
@@ -140,8 +142,8 @@ Every ``sd_`` and ``dec_`` output is driven from a flop, sd_ready and dec_valid 
 their reset gate, and every such input passes through at most a few gates to a flop. Counted from the clock edge at the pin,
 943 - 425 - 30 ps leaves 488 ps inside the block. A ``dec_`` output register gets its
 clock after the insertion delay L of the tree, so 488 ps - L remains for the register and
-the path to the pin. L is about 300 ps by estimate and is measured at sign-off (to be
-measured). The constraints refer the port delays to the mean clock arrival of the
+the path to the pin. Sign-off measured a mean insertion delay of 213 ps (run
+signoff_1). The constraints refer the port delays to the mean clock arrival of the
 domain's registers, so the top level must balance its clock to the block's insertion
-delay, which the Liberty model carries. Timing results of the block against these
-budgets are to be measured.
+delay, which the Liberty model carries. The block met these budgets at sign-off at both corners (run
+signoff_1).

@@ -774,30 +774,31 @@ Sizes and margins
        delay L of the tree, so its clock-to-Q, the output path and the wire to the pin
        must fit in 488 ps - L. On ``sd_`` the hold check sets the input's minimum delay
        of 0 ps against L + 8 ps. L is about 300 ps by estimate (six or seven buffer
-       levels from the south edge to the east edge) and is measured at sign-off (to be
-       measured). On ``ahb_``, 2.5 - 1.25 - 0.03 ns leaves 1.22 ns, and every AHB
+       levels from the south edge to the east edge). Sign-off measured a mean insertion
+       delay of 213 ps, and the port budgets met at both corners (run signoff_1). On ``ahb_``, 2.5 - 1.25 - 0.03 ns leaves 1.22 ns, and every AHB
        output is registered.
    * - Power grid
-     - M1 and M2 rails of 18 nm at every row boundary. M9 straps 1.6 um wide, one in the
-       middle of each free M7 window, VDD and VSS in turn every 3.072 um (48 M7 tracks,
-       16 of them reserved), so each net has a strap every 6.144 um. Every strap meets
-       each rail of its net through one via stack from M2 to M9, with one cut a layer,
-       and each M4 power pin of a macro through a stack from M4 to M9. Every stack
-       stands inside a free M7 window. M8 carries no straps, because an M8 strap over a
-       rail cut the stacks of the rails beneath it (run record Power grid against the
-       reserved M7 tracks).
-   * - Static IR drop, estimate
-     - 60 mW (18 mW of macros at the specification's 1.5 mW and 3 mW a macro, and about
-       40 mW of logic and clock) at 0.63 V is 95 mA, or 2.8 uA/um2 over the 33,650 um2
-       core. A VDD rail feeds 0.54 um of height, so i = 1.5 uA/um. Along a rail between
-       stacks, with M1 and M2 in parallel (r = 28 ohm/um) and P = 6.144 um,
-       i r P^2 / 8 = 0.2 mV. Through a stack from M2 to M9 (81 ohm), i P 81 ohm =
-       0.8 mV. A 64x64 macro crossed by a single VDD strap draws 2.4 mA through 19
-       stacks of 46 ohm (M4 to M9), 5.8 mV. The limit is 3% of 0.63 V, 18.9 mV per
-       rail. Resistances are the kit's RC figures, and every M9 strap is taken as held
-       at the supply along its length. The measured drop is to be measured at sign-off.
+     - M1 and M2 rails of 18 nm at every row boundary. In every free M7 window (48 M7
+       tracks, 16 of them reserved, every 3.072 um) one VDD and one VSS strap on M9,
+       each 0.5 um wide with a 1 um gap, so each net has a strap every 3.072 um. Every
+       strap meets each rail of its net through a via stack from M2 to M9 with one cut
+       a layer, and each M4 power pin of a macro through a stack from M4 to M9 with a
+       cut every 0.114 um (four or five a layer). Every stack stands inside a free M7
+       window. M8 carries no straps, because an M8 strap over a rail cut the stacks of
+       the rails beneath it (run record Power grid against the reserved M7 tracks).
+   * - Static IR drop
+     - Sign-off counts the macros at their Liberty internal power plus the
+       specification's 1.5 mW and 3 mW, 7.34 mW for each register-file macro and 5.99 mW
+       for each channel macro at the workload's activity, 70.7 mW of 105 mW in all. A
+       register-file macro then draws 10.5 mA, 0.58 mA in each of its 18 M4 VDD pins.
+       With a strap of each net every 3.072 um, no pin middle lies more than about
+       1.5 um from a stack, and the multi-cut stacks keep the rest small. The limit is
+       3% of 0.63 V, 18.9 mV per rail. Sign-off measured 1.22% on VDD (8.53 mV) and
+       0.74% on VSS (run route_4, run record Static IR drop at the bank macros), with
+       every M9 strap held at the supply along its length. The figures rest on the
+       macro power estimates.
    * - Scan
-     - 38 core chains of 516 to 520 flops and 2 fabric chains of 422 and 423 flops
+     - 38 core chains of 521 or 522 flops and 2 fabric chains of 422 and 423 flops
        (run place_1), against the specification's 800 per chain
 
 The throughput figure is taken from the workload run of the testbench. iteration_cycles
@@ -858,7 +859,9 @@ estimates, and the design is neither padded nor cut to meet one.
 RTL freeze
 ==========
 
-At RTL freeze the outline is fixed and joins the specification's limits. The first
-synthesis has set ``COLUMN_UNITS`` to 2 and the core near 217 x 155 um, the model's
-error-rate run has set K_MISSING to 1, and the first placement has set the chain lengths.
-Until the freeze the outline still follows the measured cell area.
+The RTL is frozen from the layout of the full sign-off run signoff_2 on. From here an RTL
+change needs a reason from a report, a review or a failing test, and the testbench's
+coverage is held in CI. The outline is fixed: the core is 217.782 x 155.520 um
+(33,869 um2) inside a die of 219.942 x 157.680 um (34,680 um2), a ratio of 1.40:1,
+sized for 46% utilization from the first full-size synthesis. It joins the
+specification's limits. ``COLUMN_UNITS`` is 2, K_MISSING is 1.
