@@ -578,6 +578,7 @@ module ldpc_decoder_tb;
   int tag_seen;
   int tag_beat_seen;
   logic [64:0] beat_seen;
+  int out_beat_seen;
 
   // soft-data source
 
@@ -715,7 +716,8 @@ module ldpc_decoder_tb;
     READY_ALWAYS,
     READY_STALLS,
     READY_TOGGLE,
-    READY_NEVER
+    READY_NEVER,
+    READY_UNTIL_STATUS
   } ready_mode_t;
 
   ready_mode_t ready_mode = READY_ALWAYS;
@@ -730,6 +732,14 @@ module ldpc_decoder_tb;
       READY_ALWAYS: dec_ready <= #DRIVE_DELAY 1'b1;
       READY_NEVER: dec_ready <= #DRIVE_DELAY 1'b0;
       READY_TOGGLE: dec_ready <= #DRIVE_DELAY below(sink_state, 2) == 1;
+      READY_UNTIL_STATUS: begin
+        if (output_seen && out_beat_seen == OUT_BEATS - 2) begin
+          dec_ready <= #DRIVE_DELAY 1'b0;
+          ready_mode = READY_NEVER;
+        end else begin
+          dec_ready <= #DRIVE_DELAY 1'b1;
+        end
+      end
       default: begin
         if (ready_left > 0) begin
           ready_left--;
@@ -775,6 +785,7 @@ module ldpc_decoder_tb;
     tag_beat_seen = source_tag_beat;
     output_seen = dec_valid === 1'b1 && dec_ready;
     beat_seen = {dec_last, dec_data};
+    out_beat_seen = out_beat;
     if (core_rst_n !== 1'b1) begin
       hold_pending = 1'b0;
     end else if (core_reset_edges == 0 && core_known) begin
@@ -1398,7 +1409,38 @@ module ldpc_decoder_tb;
     for (int trial = 0; trial < trials; trial++) begin
       race_trial(trial);
     end
+    held_status_trial();
     switch_trial();
+  endtask
+
+  // the table stays locked while a status beat waits for dec_ready with enable cleared
+  task automatic held_status_trial();
+    logic [31:0] value;
+    bit error;
+    longint start;
+
+    wait_drained("before the held status beat");
+    ahb_write(CTRL, 32'h1);
+    ready_mode = READY_UNTIL_STATUS;
+    send(case_first[0]);
+    start = core_edges;
+    while (!(ready_mode == READY_NEVER && hold_pending) && core_edges - start < 40000) @(posedge core_clk);
+    ahb_write(CTRL, 32'h0);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      ahb_read(STATUS, value);
+      if (value[0] !== 1'b1 || value[2] !== 1'b0) begin
+        fail($sformatf("STATUS reads %h while a status beat waits for dec_ready", value));
+        break;
+      end
+      ahb_access(1'b1, TABLE_BASE + 12'(4 * attempt), table_now[attempt], 3'd2, value, error);
+      if (!error) begin
+        fail("table write accepted while a status beat waited for dec_ready");
+        break;
+      end
+    end
+    ready_mode = READY_ALWAYS;
+    wait_drained("after the held status beat");
+    wait_writable("after the held status beat");
   endtask
 
   function automatic logic [31:0] disturbed(input int k);
