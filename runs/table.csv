@@ -10,3 +10,4 @@ route_3,signoff timing and decks,27.6,0.0,,5.4,0,0,13191,,wells_and_equivalence.
 signoff_1,full sign-off,27.6,0.0,,5.4,0,0,13191,52.8,signoff_1.rst
 grid_stack_columns,grid,,,,,,,,,power_grid.rst
 route_4,signoff timing and ir,42.0,0.0,,6.3,0,0,13166,52.7,power_grid.rst
+signoff_2,full sign-off,42.0,0.0,,6.3,0,0,13166,53.2,signoff_2.rst
