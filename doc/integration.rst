@@ -118,8 +118,8 @@ Scan
 
 The block has 40 scan chains on scan_in[39:0] and scan_out[39:0]. Chains 0 to 37 hold
 core-domain flops and shift on core_clk, and chains 38 and 39 hold fabric-domain flops and
-shift on fab_clk. Each chain holds at most 800 flops. At the first placement (run
-place_1) the core chains held 516 to 520 flops and the fabric chains 422 and 423. scan_en
+shift on fab_clk. Each chain holds at most 800 flops. In the final layout (run
+signoff_2) the core chains hold 521 or 522 flops and the fabric chains 422 and 423. scan_en
 selects shift and is also the test enable of every clock gate, so the gated clocks run
 during shift. In functional use scan_en must be 0.
 

@@ -799,7 +799,7 @@ Sizes and margins
        macro power estimates.
    * - Scan
      - 38 core chains of 521 or 522 flops and 2 fabric chains of 422 and 423 flops
-       (run place_1), against the specification's 800 per chain
+       (run signoff_2), against the specification's 800 per chain
 
 The throughput figure is taken from the workload run of the testbench. iteration_cycles
 is the mean number of cycles between consecutive status beats divided by the later
