@@ -1061,6 +1061,11 @@ module ldpc_decoder_tb;
     $display("iteration cycles over %0d codewords at the limit of %0d", count, limit);
     $display("FIGURE iteration_cycles %0.2f", total / real'(count));
     $display("FIGURE column_units %0d", COLUMN_UNITS);
+
+    // with the input ahead and the output always ready no issue cycle may be lost
+    if (total / real'(count) > real'(2304 / COLUMN_UNITS) + 0.01) begin
+      fail($sformatf("%0.2f cycles an iteration, the specification allows %0d", total / real'(count), 2304 / COLUMN_UNITS));
+    end
   endtask
 
   // start and end of every run
