@@ -37,11 +37,12 @@ picture: $(BUILD_DIR)/final.gds
 	PICTURE=$(BUILD_DIR)/layout.png PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 # the whole sign-off: the command, then the project's own checks of the final layout
+# the sub-make stands on a line of its own, so that make -n doesn't start the sign-off run
 signoff: $(NETLIST) $(BUILD_DIR)/final.gds
-	status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
-	$(MAKE) congestion scan-flush xprop layout-targets || status=1; \
-	exit $$status
+	@rm -f $(BUILD_DIR)/signoff.failed
+	signoff run signoff/$(TOP).toml || touch $(BUILD_DIR)/signoff.failed
+	$(MAKE) congestion scan-flush xprop layout-targets
+	@test ! -e $(BUILD_DIR)/signoff.failed || { echo "sign-off did not pass"; exit 1; }
 
 # a stage reruns only when the content of its inputs changes
 define content_sum
