@@ -228,5 +228,32 @@ xprop: $(SIM_DIR)/cells.v
 layout-targets: $(BUILD_DIR)/14_finish.odb
 	CHECK_DB=$(BUILD_DIR)/final.odb $(PNR) scripts/check_layout_targets.tcl
 
+# ECO 1: release 1.0's RTL and testbench with the patches of eco/ applied, in a copy under build/eco
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+.PHONY: eco-src eco-synth
+
+eco-src: $(ECO_SRC)/applied
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_SRC)/applied.sum: $(ECO_PATCHES) $(RTL_FILES) tb/ldpc_decoder_tb.sv FORCE
+	$(content_sum)
+
+$(ECO_SRC)/applied: $(ECO_SRC)/applied.sum
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	cp $< $@
+
+$(ECO_SYNTH_DIR)/$(TOP).sum: $(ECO_SRC)/applied $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(content_sum)
+
+$(ECO_NETLIST): RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/$(TOP).sum
+	$(SYNTH) > $(ECO_SYNTH_DIR)/$(TOP).log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/$(TOP).log; exit 1; }
+
 # faults for the sign-off, last so that none of their targets becomes the default
 include tools/faults.mk
