@@ -953,3 +953,118 @@ The outline is fixed: the core is 203.796 x 145.530 um (29,658 um2) inside a die
 205.956 x 147.690 um (30,418 um2), a ratio of 1.40:1, sized for 46% utilization from the
 first one-unit synthesis. The die area is bounded by the specification's limit of
 31,000 um2. ``COLUMN_UNITS`` is 1, K_MISSING is 1.
+
+ECO 1: sampled event counters
+=============================
+
+Release 1.1 adds a sample command to the register block. A word write of SAMPLE copies
+DONE_COUNT and FAIL_COUNT into DONE_SAMPLE and FAIL_SAMPLE and clears both counters at
+the edge that ends its data phase, so software takes both counts at one instant and starts
+a new interval without a fabric reset. The registers, their responses and the rules for a
+request that meets a sample are given in the ldpc_decoder interface, section Registers.
+
+The change is an ECO on release 1.0's routed database. Release 1.0's RTL, testbench,
+layout scripts and constraints stay as released, so that make still rebuilds and signs
+off release 1.0. The RTL change is ``eco/rtl.patch`` and the test change
+``eco/tb.patch``. make applies both to a copy in ``build/eco/src``, and the ECO stages
+carry the difference into the routed database.
+
+Logic change
+------------
+
+Only ``ahb_regs`` changes. A taken write that is neither refused nor protected sets
+``ctrl_pending`` only for CTRL, as before, and a new flag ``sample_pending`` for SAMPLE.
+In the cycle that ``sample_pending`` is 1, the edge that ends the data phase loads the
+sample registers from the counters and loads each counter with its event of that edge (0
+or 1). An event on the sample edge therefore starts the new interval, and every event is
+in exactly one interval. The block gains 65 registers: the two 32-bit samples and the
+pending flag. The pending flag is needed because the data phase has to know that its
+write was to SAMPLE.
+
+Registers that change
+---------------------
+
+The registers whose next state changes are found before the transplant by the
+equivalence checker, comparing release 1.0's synthesized netlist with the synthesis of the
+patched copy, register by register. The release netlist is extended by the 65 new
+registers, each held at 0, so that every register has a partner of its name. The run
+lists 163 points that differ and leaves none undecided:
+
+==========================  =====  ==================================================
+Registers                   Count  Cause
+==========================  =====  ==================================================
+done_count, fail_count      64     cleared, or set to the edge's event, by a sample
+ahb_hrdata                  32     read data of the sample registers, 0 for SAMPLE
+response_ready,             2      the new addresses are mapped, and the sample
+response_error                     registers are read-only
+done_sample, fail_sample,   65     new
+sample_pending
+==========================  =====  ==================================================
+
+``ctrl_pending``, ENABLE, LIMIT and the table compare equal.
+
+Cone transfer
+-------------
+
+For each of the 163 registers the combinational fan-in cone of its data pin is taken from
+the patched synthesis, back to register outputs, ports, macro outputs and tie cells. The
+cones hold 1,101 gates. Register names are the same in both netlists, while gate and net
+names are not, so the cones' leaves are joined to the routed database's nets by the names
+of the registers, ports and macro pins that drive them. About 930 nets are leaves, most of
+them the outputs of the 720 table register bits that the read multiplexer reads. The new
+registers are placed as scan flops under their RTL names.
+
+The data pins of the 98 changed registers move to their new cones, and gates that then
+drive nothing are removed, repeatedly, until none is left. In the routed database the old
+cones of those registers hold 970 cells, of which 844 drive only the old cones. The rest
+also drive unchanged logic and stay.
+
+Placement, scan and clock
+-------------------------
+
+Fill cells are removed only in a region around the register block at the north edge,
+where the new cells are legalized in free rows. Every start cell is locked during
+legalization, so none moves. The holes that removed cells leave are filled again.
+
+The 65 new flops join the two fabric chains by location (422 and 423 flops in release
+1.0, at most 800 a chain), and the 38 core chains stay as they are. The scan ports and
+their order are unchanged. Each new flop takes its clock from the nearest leaf net of the
+fab_clk tree, and the tree is not rebuilt.
+
+Touched nets are routed incrementally. Setup, hold, slew and capacitance are then
+repaired at the slow and fast corners on extracted parasitics, with every start cell kept
+at its size, so that repairs add buffers and size only new cells.
+
+Frozen table
+------------
+
+The ECO's sign-off compares its final layout with release 1.0's routed layout. It keeps
+the ports, the pin shapes, the pin order on each edge, the outline, the placement of every
+start cell, the clock tree, and the power-only layers M8 and M9. The new flops (new clock
+sinks) and the removed cells are listed as exceptions with that reason. The logic, the
+netlist and the base layers are not kept, because a functional ECO changes them.
+
+Targets
+-------
+
+The ECO's own targets bound the frozen check's figures. They were derived from the
+patched synthesis and the release's routed database before the first ECO run.
+
+==============  ========  ============================================================
+Figure          Bound     Derivation
+==============  ========  ============================================================
+cells_added     1,283     1,101 cone gates and 65 flops of the patched synthesis
+                          (1,166 cells), and 10% for repair buffers
+cells_removed   970       the removed cells are a subset of the 98 changed registers'
+                          old cones in the routed database (970 cells, 844 expected)
+cells_resized   8         start cells keep their size in repair, and the bound leaves
+                          room for drivers of leaf nets whose load changes
+cells_moved     0         start cells are locked while new cells are legalized
+nets_rerouted   3,500     about 2,130 nets change pins (1,101 new cone nets, about 950
+                          leaf nets, about 70 scan and 10 clock nets), and half again
+                          for neighbours that the router reroutes and for the repair
+                          buffers' nets
+==============  ========  ============================================================
+
+Fill cells are not counted in these figures. Every limit of the block applies to the ECO
+unchanged.

@@ -60,3 +60,24 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "an AHB-Lite slave with no burst handling needs only htrans[1], and no register has a field in write data bits 6, 7 or 12 to 31"
 
+
+# targets of the ECO, derived in the specification (section ECO 1, Targets) before its first run
+[[goal]]
+figure = "cells_added"
+max = 1283
+
+[[goal]]
+figure = "cells_removed"
+max = 970
+
+[[goal]]
+figure = "cells_resized"
+max = 8
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3500
