@@ -7,8 +7,9 @@ Overview
 
 ldpc_decoder takes channel data on a 96-bit valid/ready stream, decodes each codeword and
 returns the payload decisions and a status word on a 64-bit valid/ready stream. Both
-streams are on core_clk. The code table, the iteration limit, the enable and the counters
-are reached through an AHB-Lite slave on fab_clk, which is asynchronous to core_clk.
+streams are on core_clk. The code table, the iteration limit, the enable, the counters
+and their samples are reached through an AHB-Lite slave on fab_clk, which is asynchronous
+to core_clk.
 Codewords leave in the order in which they were completed at the input. The decoding
 itself is specified in the ldpc_decoder specification.
 
@@ -247,11 +248,11 @@ cycle of the data phase.
    * - Transfer
      - Data phase
      - Response
-   * - Read of a mapped register, write of CTRL
+   * - Read of a mapped register, write of CTRL or SAMPLE
      - (1, 0)
      - OKAY, zero wait
-   * - Wrong size or alignment, unmapped address, write of STATUS, DONE_COUNT or
-       FAIL_COUNT
+   * - Wrong size or alignment, unmapped address, write of STATUS, DONE_COUNT,
+       FAIL_COUNT, DONE_SAMPLE or FAIL_SAMPLE
      - (0, 1) (1, 1)
      - ERROR at once
    * - Write of LIMIT or TABLE, accepted
@@ -262,8 +263,9 @@ cycle of the data phase.
      - one wait state, then ERROR
 
 A read returns the register as it stands in the transfer's address phase, except that a
-read in the data phase of a CTRL write sees the new ENABLE. A CTRL write takes effect at
-the end of its data phase. A write of LIMIT or TABLE is judged at the end of its wait
+read in the data phase of a CTRL write sees the new ENABLE. A CTRL or SAMPLE write takes
+effect at the end of its data phase, so a read in the data phase of a SAMPLE write returns
+the counters and samples as they were before the sample. A write of LIMIT or TABLE is judged at the end of its wait
 state, against WRITABLE and the write data that the master holds there, and it is
 performed at that edge if it is accepted. The wait state is there because the refusal
 depends on the write data, which arrives late in the data phase. A LIMIT or TABLE write
@@ -307,6 +309,21 @@ Register map
      - RO
      - 0x0
      - [31:0] of those, codewords with converged = 0
+   * - 0x018
+     - SAMPLE
+     - WO
+     -
+     - a write of any value samples and clears both counters; reads 0
+   * - 0x01C
+     - DONE_SAMPLE
+     - RO
+     - 0x0
+     - [31:0] DONE_COUNT as it stood at the last sample
+   * - 0x020
+     - FAIL_SAMPLE
+     - RO
+     - 0x0
+     - [31:0] FAIL_COUNT as it stood at the last sample
    * - 0x100 + 4k, k = 0 to 71
      - TABLE[k]
      - RW, protected
@@ -316,7 +333,21 @@ Register map
 Reserved bits read 0, and write data in them is ignored. LIMIT and TABLE are not reset.
 They keep their values over a fabric or core reset and are undefined at power-up, so
 software must write LIMIT and every TABLE entry before the first enable. The counters
-wrap from 0xFFFFFFFF to 0.
+wrap from 0xFFFFFFFF to 0. A fabric reset clears the counters and the samples, and a core
+reset leaves them.
+
+SAMPLE, DONE_SAMPLE and FAIL_SAMPLE are new in release 1.1. In release 1.0 their
+addresses are unmapped and get ERROR.
+
+Samples
+-------
+
+A word write of SAMPLE, of any data, copies DONE_COUNT into DONE_SAMPLE and FAIL_COUNT
+into FAIL_SAMPLE and clears both counters, all at the fabric clock edge that ends the
+write's data phase. An event counted at that edge belongs to the new interval: the sample
+does not hold it, and the counter reads 1 afterwards. Every counted event is therefore in
+exactly one interval, and the sum of all samples taken and the current count equals the
+count that release 1.0 would show since the last fabric reset.
 
 STATUS reports the fabric's view of the core.
 
@@ -348,9 +379,10 @@ ERROR responses
    * - any
      - ahb_hsize is not 2, or ahb_haddr[1:0] is not 0 (at once)
    * - any
-     - the address is unmapped, 0x00C, 0x018 to 0x0FC or 0x220 to 0xFFC (at once)
+     - the address is unmapped, 0x00C, 0x024 to 0x0FC or 0x220 to 0xFFC (at once)
    * - write
-     - the address is STATUS, DONE_COUNT or FAIL_COUNT (at once)
+     - the address is STATUS, DONE_COUNT, FAIL_COUNT, DONE_SAMPLE or FAIL_SAMPLE (at
+       once)
    * - write of LIMIT or TABLE
      - WRITABLE is 0 at the end of the wait state
    * - write of TABLE
@@ -367,6 +399,10 @@ input. To change the table or the limit, software writes CTRL.ENABLE = 0, polls 
 until WRITABLE is 1, writes the new values and sets ENABLE again. Codewords in decode when
 ENABLE is cleared finish with the old values, and those loaded meanwhile start with the
 new ones.
+
+To count over an interval, software writes SAMPLE at the interval's end and then reads
+DONE_SAMPLE and FAIL_SAMPLE at leisure. The counters need not be read, and CTRL.ENABLE is
+not touched.
 
 Concurrent requests
 ===================
@@ -413,6 +449,33 @@ Concurrent requests
      - The read returns the value before the increment, which the next read shows.
    * - Done and fail events of one codeword
      - Separate handshakes, and both are counted.
+   * - Event counted at the edge that ends a SAMPLE write's data phase
+     - The event is in the new interval. The sample holds the count before it, and the
+       counter reads 1.
+   * - Event counted one fabric cycle before that edge
+     - The event is in the sample, and the counter reads 0 after the sample.
+   * - Done and fail events of one codeword around a sample
+     - They cross separately, so one can be in the sample and the other in the new
+       interval. Each is counted once, and over intervals the totals agree.
+   * - Read of a counter or a sample register in the data phase of a SAMPLE write
+     - The read returns the value before the sample.
+   * - Two SAMPLE writes back to back
+     - Each takes effect at the end of its own data phase. The second sample holds the
+       events counted at the edge of the first, which is 0 or 1 for each counter.
+   * - SAMPLE and CTRL writes back to back
+     - Independent, each taking effect at the end of its own data phase.
+   * - Fabric reset during a SAMPLE write's data phase
+     - The sample is not performed, as for any transfer whose data phase falls in the
+       reset, and the reset clears the counters and samples.
+   * - SAMPLE write in the first address phase after a fabric reset
+     - Performed. The samples read 0 afterwards, and each counter 0, or 1 with an event
+       at the sample edge.
+   * - Core reset and a sample
+     - Independent. A core reset does not touch the counters or samples. An event that a
+       core reset cuts short may or may not be counted, as in release 1.0.
+   * - Sample with a counter at 0xFFFFFFFF
+     - The sample holds 0xFFFFFFFF, and the counter reads 0, or 1 with an event at that
+       edge.
    * - Events of consecutive codewords
      - All are counted. Status beats leave at least 129 core cycles apart and a
        handshake takes about 23, and the core holds one pending event of each kind.
@@ -445,8 +508,8 @@ applied alone or together, in any order.
        acknowledges again and decodes the next complete codeword.
    * - fab_rst_n alone
      - ahb_hreadyout is 0 until the third edge after the reset, and ahb_hresp is 0. A
-       transfer whose data phase falls in the reset is not performed. CTRL, the request
-       and both counters clear, and STATUS reads 0x3 as described above. LIMIT and
+       transfer whose data phase falls in the reset is not performed. CTRL, the request,
+       both counters and both samples clear, and STATUS reads 0x3 as described above. LIMIT and
        TABLE are kept. The codeword in decode finishes and its output completes. A
        loaded codeword stays loaded, except that a codeword that reaches its start
        within the few core cycles before the core sees the request fall (about one
