@@ -468,8 +468,8 @@ Concurrent requests
      - The sample is not performed, as for any transfer whose data phase falls in the
        reset, and the reset clears the counters and samples.
    * - SAMPLE write in the first address phase after a fabric reset
-     - Performed. The samples read 0 afterwards, and each counter 0, or 1 with an event
-       at the sample edge.
+     - Performed like any other sample. The reset cleared the counters, so the samples
+       hold only the events counted after the reset ends.
    * - Core reset and a sample
      - Independent. A core reset does not touch the counters or samples. An event that a
        core reset cuts short may or may not be counted, as in release 1.0.
