@@ -15,7 +15,7 @@ export BUILD_DIR THREADS VT_LIST NETLIST PNR_HOOKS
 PICTURE_WIDTH ?= 480
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test ci model-test unit-test bench-check early scan-flush xprop layout-targets synth floorplan place cts route eco finish gds views picture signoff check-floorplan trial-route congestion equiv clean FORCE
+.PHONY: test ci model-test unit-test bench-check eco-bench-check early scan-flush xprop layout-targets synth floorplan place cts route eco finish gds views picture signoff check-floorplan trial-route congestion equiv clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -197,7 +197,7 @@ clean:
 # the test command: model, unit benches, the bench with its mutants, the flow through placement with its checks,
 # equivalence of the placed netlist and the early sign-off of the placed layout
 test: ci
-ci: model-test unit-test bench-check check-floorplan equiv early
+ci: model-test unit-test bench-check eco-bench-check check-floorplan equiv early
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
@@ -254,6 +254,11 @@ $(ECO_SYNTH_DIR)/$(TOP).sum: $(ECO_SRC)/applied $(FUNC_SDC) tools/synth.tcl tool
 $(ECO_NETLIST): RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 $(ECO_NETLIST): $(ECO_SYNTH_DIR)/$(TOP).sum
 	$(SYNTH) > $(ECO_SYNTH_DIR)/$(TOP).log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/$(TOP).log; exit 1; }
+
+# the patched copy's bench in CI, beside the release's
+ECO_CI_CHECKS ?= lock,design,bench
+eco-bench-check: $(ECO_SRC)/applied
+	signoff run signoff/$(TOP)_eco.toml --only $(ECO_CI_CHECKS) --out build/signoff_ci_eco
 
 # faults for the sign-off, last so that none of their targets becomes the default
 include tools/faults.mk
