@@ -346,8 +346,8 @@ A word write of SAMPLE, of any data, copies DONE_COUNT into DONE_SAMPLE and FAIL
 into FAIL_SAMPLE and clears both counters, all at the fabric clock edge that ends the
 write's data phase. An event counted at that edge belongs to the new interval: the sample
 does not hold it, and the counter reads 1 afterwards. Every counted event is therefore in
-exactly one interval, and the sum of all samples taken and the current count equals the
-count that release 1.0 would show since the last fabric reset.
+exactly one interval, and the sum of all samples taken and the current count equals,
+modulo 2^32, the count that release 1.0 would show since the last fabric reset.
 
 STATUS reports the fabric's view of the core.
 
@@ -401,8 +401,11 @@ ENABLE is cleared finish with the old values, and those loaded meanwhile start w
 new ones.
 
 To count over an interval, software writes SAMPLE at the interval's end and then reads
-DONE_SAMPLE and FAIL_SAMPLE at leisure. The counters need not be read, and CTRL.ENABLE is
-not touched.
+DONE_SAMPLE and FAIL_SAMPLE. The counters need not be read, and CTRL.ENABLE is not
+touched. A read whose address phase falls in the SAMPLE write's data phase still returns
+the previous sample, so at least one other transfer (a read of STATUS, say) or an idle
+cycle must come between the SAMPLE write and the first read of a sample register. A bus
+that issues a load right behind a store does exactly that.
 
 Concurrent requests
 ===================
