@@ -404,8 +404,7 @@ To count over an interval, software writes SAMPLE at the interval's end and then
 DONE_SAMPLE and FAIL_SAMPLE. The counters need not be read, and CTRL.ENABLE is not
 touched. A read whose address phase falls in the SAMPLE write's data phase still returns
 the previous sample, so at least one other transfer (a read of STATUS, say) or an idle
-cycle must come between the SAMPLE write and the first read of a sample register. A bus
-that issues a load right behind a store does exactly that.
+cycle must come between the SAMPLE write and the first read of a sample register.
 
 Concurrent requests
 ===================
