@@ -1,5 +1,15 @@
 TOP := ldpc_decoder
 BUILD_DIR ?= build/layout
+ECO_LAYOUT := build/eco/layout
+
+# the ECO's layout ends in stages of its own, which the checks of a final layout take with BUILD_DIR=$(ECO_LAYOUT)
+ifeq ($(BUILD_DIR),$(ECO_LAYOUT))
+FINAL_STAGE ?= 8_eco_finish
+GLOBAL_ROUTE_DB ?= $(ECO_LAYOUT)/6_eco_global_route.odb
+SIM_DIR ?= $(ECO_LAYOUT)/sim
+endif
+FINAL_STAGE ?= 14_finish
+GLOBAL_ROUTE_DB ?= $(BUILD_DIR)/11_global_route.odb
 SYNTH_DIR ?= build/synth
 FUNC_SDC := constraints/func.sdc
 MACROS := fakeregfile_64x64 fakeram_256x128
@@ -169,7 +179,7 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 LAYOUT_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst LVT,L,$(subst RVT,R,$(subst SLVT,SL,$(vt))))_220121a.gds)
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/14_finish.odb
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD_DIR)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD_DIR)/final.def \
@@ -188,8 +198,8 @@ trial-route: $(BUILD_DIR)/9_repair_timing.odb
 equiv: $(NETLIST) $(BUILD_DIR)/7_scan_stitch.odb
 	$(EQUIV)
 
-congestion: $(BUILD_DIR)/11_global_route.odb
-	CHECK_DB=$(BUILD_DIR)/11_global_route.odb $(PNR) scripts/congestion.tcl
+congestion: $(GLOBAL_ROUTE_DB)
+	CHECK_DB=$(GLOBAL_ROUTE_DB) $(PNR) scripts/congestion.tcl
 
 clean:
 	rm -rf $(BUILD_DIR) $(SYNTH_DIR)
@@ -211,10 +221,10 @@ bench-check:
 early: $(BUILD_DIR)/9_repair_timing.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/9_repair_timing.def --out build/signoff_early
 
-SIM_DIR := build/sim
+SIM_DIR ?= build/sim
 GATE_MODELS := tb/models/fakeregfile_64x64.v tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.sv
 
-$(SIM_DIR)/cells.v: $(BUILD_DIR)/14_finish.odb scripts/cell_models.py
+$(SIM_DIR)/cells.v: $(BUILD_DIR)/$(FINAL_STAGE).odb scripts/cell_models.py
 	mkdir -p $(SIM_DIR)
 	python3 scripts/cell_models.py $(BUILD_DIR)/final.v $@ --skip $(GATE_MODELS)
 
@@ -225,7 +235,7 @@ scan-flush: $(SIM_DIR)/cells.v
 xprop: $(SIM_DIR)/cells.v
 	$(call GATE_SIM,reset_xprop_tb,$(SIM_DIR)/reset_xprop.log,$(SIM_DIR)/cells.v $(GATE_MODELS) $(BUILD_DIR)/final.v tests/xprop/reset_xprop_tb.sv)
 
-layout-targets: $(BUILD_DIR)/14_finish.odb
+layout-targets: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	CHECK_DB=$(BUILD_DIR)/final.odb $(PNR) scripts/check_layout_targets.tcl
 
 # ECO 1: release 1.0's RTL and testbench with the patches of eco/ applied, in a copy under build/eco
@@ -254,6 +264,46 @@ $(ECO_SYNTH_DIR)/$(TOP).sum: $(ECO_SRC)/applied $(FUNC_SDC) tools/synth.tcl tool
 $(ECO_NETLIST): RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 $(ECO_NETLIST): $(ECO_SYNTH_DIR)/$(TOP).sum
 	$(SYNTH) > $(ECO_SYNTH_DIR)/$(TOP).log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/$(TOP).log; exit 1; }
+
+# ECO 1 layout: the patched registers' cones carried into release 1.0's routed database, in stages of their own
+RELEASE_LAYOUT := build/layout
+ECO_CHANGED := $(ECO_DIR)/changed_registers.txt
+ECO_PNR = BUILD_DIR=$(ECO_LAYOUT) ECO_START=$(RELEASE_LAYOUT)/final.odb ECO_NETLIST=$(ECO_NETLIST) ECO_CHANGED=$(ECO_CHANGED) $(PNR)
+.PHONY: eco-changed eco-layout eco-gds eco-equiv eco-transplant-equiv
+
+include tools/eco.mk
+
+eco-changed: $(ECO_CHANGED)
+eco-layout: $(ECO_LAYOUT)/8_eco_finish.odb
+eco-gds: $(ECO_LAYOUT)/8_eco_finish.odb
+	$(MAKE) gds BUILD_DIR=$(ECO_LAYOUT)
+
+# the netlist after the transplant and the final one, each against the patched RTL
+eco-transplant-equiv: $(ECO_SRC)/applied $(ECO_NETLIST) $(ECO_LAYOUT)/2_eco_transplant.odb
+	$(call ECO_EQUIV,$(ECO_LAYOUT)/2_eco_transplant.odb)
+
+eco-equiv: $(ECO_SRC)/applied $(ECO_NETLIST) $(ECO_LAYOUT)/8_eco_finish.odb
+	$(call ECO_EQUIV,$(ECO_LAYOUT)/final.odb)
+
+define eco_stage_rule
+$(ECO_LAYOUT)/$(1).sum: flow/settings.tcl flow/eco_settings.tcl $(call stage_script,$(1)) $(FUNC_SDC) $(PNR_HOOKS) tools/tools.mk $(2) FORCE
+	$$(content_sum)
+
+$(ECO_LAYOUT)/$(1).$(3): $(ECO_LAYOUT)/$(1).sum
+	$$(ECO_PNR) $(call stage_script,$(1)) > $(ECO_LAYOUT)/$(1).log 2>&1 || { tail -20 $(ECO_LAYOUT)/$(1).log; exit 1; }
+endef
+
+$(eval $(call eco_stage_rule,1_eco_cones,$(ECO_NETLIST) $(ECO_CHANGED),tcl))
+$(eval $(call eco_stage_rule,2_eco_transplant,$(RELEASE_LAYOUT)/14_finish.odb $(RELEASE_LAYOUT)/final.odb $(ECO_LAYOUT)/1_eco_cones.tcl,odb))
+$(eval $(call eco_stage_rule,3_eco_place,$(ECO_LAYOUT)/2_eco_transplant.odb,odb))
+$(eval $(call eco_stage_rule,4_eco_scan,$(ECO_LAYOUT)/3_eco_place.odb,odb))
+$(eval $(call eco_stage_rule,5_eco_clock,$(ECO_LAYOUT)/4_eco_scan.odb,odb))
+$(eval $(call eco_stage_rule,6_eco_route,$(ECO_LAYOUT)/5_eco_clock.odb,odb))
+$(eval $(call eco_stage_rule,7_eco_repair,$(ECO_LAYOUT)/6_eco_route.odb,odb))
+$(eval $(call eco_stage_rule,8_eco_finish,$(ECO_LAYOUT)/7_eco_repair.odb,odb))
+
+# the route stage writes its global route beside its database
+$(ECO_LAYOUT)/6_eco_global_route.odb: $(ECO_LAYOUT)/6_eco_route.odb ;
 
 # faults for the sign-off, last so that none of their targets becomes the default
 include tools/faults.mk
