@@ -1,9 +1,16 @@
 source flow/settings.tcl
 source flow/eco_settings.tcl
-read_libraries
+set ::clock_tree_built 1
+read_libraries {slow fast}
 read_db $eco_start
 read_constraints
+set_rc
+set_propagated_clock [all_clocks]
 source $eco_cones
+
+# timing of release 1.0, for the change report
+read_parasitics $build/2_eco_transplant_release.spef
+set release_timing [timing_figures]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -167,12 +174,18 @@ foreach inst $added {
   [$inst findITerm SI] connect [$output getNet]
 }
 
+foreach inst $added {
+  odb::dbBoolProperty_create $inst eco_added 1
+}
 global_connect
 check_design
 
 set registers_added [llength [lmap inst $added { expr {[[$inst getMaster] isSequential] ? $inst : [continue]} }]]
 set lines [list [format "%d registers rewired, %d cells added (%d registers, %d gates), %d removed, %d nets destroyed" \
   $rewired [llength $added] $registers_added [expr {[llength $added] - $registers_added}] [llength $removed] $destroyed_nets]]
+foreach line [timing_lines $release_timing] {
+  lappend lines "release $line"
+}
 foreach inst $added {
   lappend lines "added [$inst getName] [[$inst getMaster] getName]"
 }
