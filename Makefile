@@ -5,7 +5,7 @@ ECO_LAYOUT := build/eco/layout
 # the ECO's layout ends in stages of its own, which the checks of a final layout take with BUILD_DIR=$(ECO_LAYOUT)
 ifeq ($(BUILD_DIR),$(ECO_LAYOUT))
 FINAL_STAGE ?= 8_eco_finish
-GLOBAL_ROUTE_DB ?= $(ECO_LAYOUT)/6_eco_global_route.odb
+GLOBAL_ROUTE_DB ?= $(ECO_LAYOUT)/9_eco_global_route.odb
 SIM_DIR ?= $(ECO_LAYOUT)/sim
 endif
 FINAL_STAGE ?= 14_finish
@@ -302,8 +302,8 @@ $(eval $(call eco_stage_rule,6_eco_route,$(ECO_LAYOUT)/5_eco_clock.odb,odb))
 $(eval $(call eco_stage_rule,7_eco_repair,$(ECO_LAYOUT)/6_eco_route.odb,odb))
 $(eval $(call eco_stage_rule,8_eco_finish,$(ECO_LAYOUT)/7_eco_repair.odb,odb))
 
-# the route stage writes its global route beside its database
-$(ECO_LAYOUT)/6_eco_global_route.odb: $(ECO_LAYOUT)/6_eco_route.odb ;
+# a global route of the final layout as a whole, for the congestion figure alone
+$(eval $(call eco_stage_rule,9_eco_global_route,$(ECO_LAYOUT)/8_eco_finish.odb,odb))
 
 # faults for the sign-off, last so that none of their targets becomes the default
 include tools/faults.mk

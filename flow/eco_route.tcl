@@ -18,7 +18,6 @@ foreach net $touched {
   }
 }
 global_route -end_incremental -verbose
-write_db $build/6_eco_global_route.odb
 
 detailed_route -output_drc $build/6_eco_route_drc.rpt
 if {[file size $build/6_eco_route_drc.rpt] > 0} {
