@@ -16,6 +16,11 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm fab_clk] getNet]
 
+# new nets get plain names, since escapes and brackets in them upset readers of SPEF and Verilog
+proc plain_name {name} {
+  return $::eco_prefix[string map {\\ {} . _ [ _ ] _ $ _} $name]
+}
+
 proc master_of {name} {
   set master [$::db findMaster $name]
   if {$master eq "NULL"} {
@@ -64,7 +69,7 @@ proc routed_net {source} {
       set iterm [$inst findITerm $pin]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "$::eco_prefix[string map {. _ [ _ ] _ $ _} $inst_name]_$pin"]
+        set net [odb::dbNet_create $block [plain_name ${inst_name}_$pin]]
         $iterm connect $net
       }
     }
@@ -80,7 +85,7 @@ set net_of [dict create]
 foreach entry $eco_nets {
   lassign $entry name source pins
   if {[lindex $source 0] eq "cell"} {
-    set net [odb::dbNet_create $block $eco_prefix$name]
+    set net [odb::dbNet_create $block [plain_name $name]]
   } else {
     set net [routed_net $source]
   }
@@ -169,7 +174,7 @@ foreach inst $added {
   [$inst findITerm SE] connect $scan_enable
   set output [$inst findITerm QN]
   if {[$output getNet] eq "NULL"} {
-    $output connect [odb::dbNet_create $block "$eco_prefix[string map {. _ [ _ ] _ $ _ \\ {}} [$inst getName]]_QN"]
+    $output connect [odb::dbNet_create $block [plain_name [$inst getName]_QN]]
   }
   [$inst findITerm SI] connect [$output getNet]
 }
