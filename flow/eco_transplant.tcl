@@ -59,6 +59,14 @@ proc routed_net {source} {
         error "eco_transplant: no port [lindex $source 1]"
       }
       set net [$bterm getNet]
+      # logic meets an input behind its port buffer, as in the release
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+          set net [[$buffer findITerm Y] getNet]
+        }
+      }
     }
     register - macro {
       lassign $source kind inst_name pin
