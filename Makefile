@@ -3,13 +3,22 @@ BUILD_DIR ?= build/layout
 ECO_LAYOUT := build/eco/layout
 
 # the ECO's layout ends in stages of its own, which the checks of a final layout take with BUILD_DIR=$(ECO_LAYOUT)
+# and are signed off by the ECO's configuration, with release 1.1's views committed under views/1.1
 ifeq ($(BUILD_DIR),$(ECO_LAYOUT))
 FINAL_STAGE ?= 8_eco_finish
 GLOBAL_ROUTE_DB ?= $(ECO_LAYOUT)/9_eco_global_route.odb
 SIM_DIR ?= $(ECO_LAYOUT)/sim
+SIGNOFF_CONFIG ?= ldpc_decoder_eco
+SIGNOFF_INPUTS = $(ECO_NETLIST) eco-frozen-check
+COMMITTED_VIEWS ?= views/1.1
+PORT_TIMING_DOC ?= doc/port_timing_1.1.rst
 endif
 FINAL_STAGE ?= 14_finish
 GLOBAL_ROUTE_DB ?= $(BUILD_DIR)/11_global_route.odb
+SIGNOFF_CONFIG ?= ldpc_decoder
+SIGNOFF_INPUTS = $(NETLIST)
+COMMITTED_VIEWS ?= views
+PORT_TIMING_DOC ?= doc/port_timing.rst
 SYNTH_DIR ?= build/synth
 FUNC_SDC := constraints/func.sdc
 MACROS := fakeregfile_64x64 fakeram_256x128
@@ -48,7 +57,7 @@ TIMER = openroad -threads $(THREADS) -no_splash -exit
 views: $(BUILD_DIR)/final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib) $(HAND_OFF_SDC)
 
 # one session a corner, because with both loaded the fast view takes the slow clock-to-output
-$(VIEWS_DIR)/$(TOP).%.lib: $(BUILD_DIR)/14_finish.odb flow/views.tcl
+$(VIEWS_DIR)/$(TOP).%.lib: $(BUILD_DIR)/$(FINAL_STAGE).odb flow/views.tcl
 	mkdir -p $(dir $@)
 	VIEW_CORNER=$* $(PNR) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
 
@@ -61,17 +70,17 @@ $(VIEWS_DIR)/$(TOP).%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).
 
 # each hand-off SDC against the project's constraints in a fresh session on the hand-off netlist and SPEF
 SDC_TOLERANCE := 0.1
-SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_CONFIG)/report.json
 sdc-check: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/check/$(mode).$(corner).project.txt $(VIEWS_DIR)/check/$(mode).$(corner).hand_off.txt))
 	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	  python3 scripts/compare_slack.py $(VIEWS_DIR)/check/$$mode.$$corner.project.txt $(VIEWS_DIR)/check/$$mode.$$corner.hand_off.txt \
 	    --tolerance $(SDC_TOLERANCE) --label "$$mode $$corner" --signoff $(SIGNOFF_REPORT) --layout $(BUILD_DIR)/final.def \
 	    --key $${mode}_$$(test $$corner = slow && echo SS || echo FF) || status=1; \
-	done; done; python3 scripts/port_timing.py $(VIEWS_DIR) $(TOP) doc/port_timing.rst --check || status=1; exit $$status
+	done; done; python3 scripts/port_timing.py $(VIEWS_DIR) $(TOP) $(PORT_TIMING_DOC) --check || status=1; exit $$status
 
 # the clock arrivals and port budgets of the integration notes
 timing-table: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/check/func.$(corner).hand_off.txt)
-	python3 scripts/port_timing.py $(VIEWS_DIR) $(TOP) doc/port_timing.rst
+	python3 scripts/port_timing.py $(VIEWS_DIR) $(TOP) $(PORT_TIMING_DOC)
 
 $(VIEWS_DIR)/check/%.project.txt: $(VIEWS_DIR)/$(TOP).%.sdc scripts/sdc_slack.tcl scripts/view_session.tcl
 	mkdir -p $(dir $@)
@@ -88,7 +97,7 @@ lef-check: $(VIEWS_DIR)/$(TOP).slow.lib
 	python3 scripts/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(BUILD_DIR)/final.def
 	python3 scripts/pin_table.py $(BUILD_DIR)/final.def doc/pins.csv doc/pin_groups.rst doc/outline.rst --check
 
-pin-table: $(BUILD_DIR)/14_finish.odb
+pin-table: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	python3 scripts/pin_table.py $(BUILD_DIR)/final.def doc/pins.csv doc/pin_groups.rst doc/outline.rst
 
 # the Liberty models against the block's own timing of the port paths, in mode func; a model may be at most 1 ps
@@ -113,20 +122,29 @@ views-check: sdc-check lef-check liberty-check
 
 # the committed LEF and Liberty, which sign-off compares with the views just built
 views-update: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib)
-	cp $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib) views/
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib) $(COMMITTED_VIEWS)/
 
 # the floorplan with cells by unit, and the routing demand estimated from the placed nets
-picture: $(BUILD_DIR)/14_finish.odb
+picture: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	PICTURE=$(BUILD_DIR)/layout.png DENSITY_PICTURE=$(BUILD_DIR)/routing_density.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
-# the whole sign-off: the command, then the project's own checks of the final layout
-# the sub-make stands on a line of its own, so that make -n doesn't start the sign-off run
+# the whole sign-off: release 1.0, then the ECO on its database, each by the command and the project's own checks
+# the sub-makes stand on lines of their own, so that make -n doesn't start a sign-off run
 # SIGNOFF_FLAGS takes --record or --release; the views come first, since sign-off compares the committed ones with them
 SIGNOFF_FLAGS ?=
-signoff: $(NETLIST) views
+.PHONY: signoff-layout
+signoff:
+	@rm -f build/signoff.failed
+	$(MAKE) signoff-layout BUILD_DIR=build/layout || touch build/signoff.failed
+	$(MAKE) signoff-layout BUILD_DIR=$(ECO_LAYOUT) || touch build/signoff.failed
+	@test ! -e build/signoff.failed || { echo "sign-off did not pass"; exit 1; }
+
+signoff-layout:
+	$(MAKE) $(SIGNOFF_INPUTS) views
 	@rm -f $(BUILD_DIR)/signoff.failed
-	signoff run signoff/$(TOP).toml -D layout=$(BUILD_DIR) $(SIGNOFF_FLAGS) || touch $(BUILD_DIR)/signoff.failed
+	signoff run signoff/$(SIGNOFF_CONFIG).toml -D layout=$(BUILD_DIR) $(SIGNOFF_FLAGS) || touch $(BUILD_DIR)/signoff.failed
 	$(MAKE) congestion scan-flush xprop layout-targets views-check
 	@test ! -e $(BUILD_DIR)/signoff.failed || { echo "sign-off did not pass"; exit 1; }
 
@@ -309,6 +327,18 @@ $(eval $(call eco_stage_rule,8_eco_finish,$(ECO_LAYOUT)/7_eco_repair.odb,odb))
 
 # a global route of the final layout as a whole, for the congestion figure alone
 $(eval $(call eco_stage_rule,9_eco_global_route,$(ECO_LAYOUT)/8_eco_finish.odb,odb))
+
+# the ECO's frozen table, generated from the change reports of its stages; the check keeps the committed one current
+ECO_FROZEN_TABLE := signoff/$(TOP)_eco.frozen.toml
+ECO_CHANGE_REPORTS := $(ECO_LAYOUT)/2_eco_transplant.rpt $(ECO_LAYOUT)/7_eco_repair.rpt
+.PHONY: eco-frozen-table eco-frozen-check
+
+eco-frozen-table: $(ECO_LAYOUT)/8_eco_finish.odb
+	python3 scripts/eco_frozen_table.py $(ECO_CHANGE_REPORTS) --start $(RELEASE_LAYOUT)/final.def --output $(ECO_FROZEN_TABLE)
+
+eco-frozen-check: $(ECO_LAYOUT)/8_eco_finish.odb
+	python3 scripts/eco_frozen_table.py $(ECO_CHANGE_REPORTS) --start $(RELEASE_LAYOUT)/final.def --output $(ECO_DIR)/frozen.toml
+	diff -q $(ECO_FROZEN_TABLE) $(ECO_DIR)/frozen.toml || { echo "$(ECO_FROZEN_TABLE) is not the ECO's: make eco-frozen-table"; exit 1; }
 
 # faults for the sign-off, last so that none of their targets becomes the default
 include tools/faults.mk

@@ -1,4 +1,5 @@
-include = "signoff/ldpc_decoder.limits.toml"
+# the frozen table against release 1.0's routed layout is generated from the ECO's change reports (make eco-frozen-table)
+include = ["signoff/ldpc_decoder.limits.toml", "signoff/ldpc_decoder_eco.frozen.toml"]
 design = "eco/design.json"
 
 [vars]
@@ -8,6 +9,15 @@ layout = "build/eco/layout"
 synth = "build/eco/synth/ldpc_decoder.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
+
+# release 1.1's hand-off views
+[[rebuilt]]
+committed = "views/1.1/ldpc_decoder.lef"
+built = "$layout/views/ldpc_decoder.lef"
+
+[[rebuilt]]
+committed = "views/1.1/ldpc_decoder.*.lib"
+built = "$layout/views/ldpc_decoder.*.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
