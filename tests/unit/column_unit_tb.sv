@@ -147,6 +147,29 @@ module column_unit_tb;
     end
   endtask
 
+  // saturations reached by valid columns, which the top-level bench never reaches
+  int saturated_outgoing0 = 0;
+  int saturated_outgoing1 = 0;
+  int saturated_missing = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && in_valid && !first_iter) begin
+      if (dut.u_extra0.missing_sum > 6'(REL_MAX) || dut.u_extra1.missing_sum > 6'(REL_MAX)) begin
+        saturated_missing++;
+      end
+    end
+    if (rst_n && dut.valid_pipe[0]) begin
+      for (int x = 0; x < 16; x++) begin
+        if (6'(dut.channel_rel[x]) + 6'(dut.message1[x]) > 6'(REL_MAX)) begin
+          saturated_outgoing0++;
+        end
+        if (6'(dut.channel_rel[x]) + 6'(dut.message0[x]) > 6'(REL_MAX)) begin
+          saturated_outgoing1++;
+        end
+      end
+    end
+  end
+
   // a reset in mid-traffic drops the columns in flight, which are issued again later
   task automatic apply_reset();
     if (cycle == reset_at) begin
@@ -192,6 +215,12 @@ module column_unit_tb;
       check_outputs();
     end
     $display("column_unit: %0d passed, %0d failed", checked - failed, failed);
+    $display("saturations: outgoing0 %0d, outgoing1 %0d, missing element %0d",
+             saturated_outgoing0, saturated_outgoing1, saturated_missing);
+    if (saturated_outgoing0 == 0 || saturated_outgoing1 == 0 || saturated_missing == 0) begin
+      $display("a saturation branch was not reached");
+      failed++;
+    end
     if (failed == 0 && checked == count) begin
       $display("BENCH PASS");
     end else begin
