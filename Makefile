@@ -257,3 +257,10 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/$(TOP).sum
 
 # faults for the sign-off, last so that none of their targets becomes the default
 include tools/faults.mk
+
+# proofs of release 1.0's unreached logic (survivor 96 and the summary order), outside CI
+PROOF_SECONDS ?= 1200
+.PHONY: proofs
+
+proofs:
+	PROOF_SECONDS=$(PROOF_SECONDS) sh tests/formal/run.sh
