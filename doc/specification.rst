@@ -953,3 +953,89 @@ The outline is fixed: the core is 203.796 x 145.530 um (29,658 um2) inside a die
 205.956 x 147.690 um (30,418 um2), a ratio of 1.40:1, sized for 46% utilization from the
 first one-unit synthesis. The die area is bounded by the specification's limit of
 31,000 um2. ``COLUMN_UNITS`` is 1, K_MISSING is 1.
+
+Unreached logic of release 1.0
+==============================
+
+Sign-off of release 1.0 left one surviving mutant and four branches that no bench run
+reaches. Each was then proved unreachable, reached by a unit bench or left open, as the
+table gives. ``make proofs`` runs the proofs (``tests/formal/run.sh``, SBY with Yosys and
+read_slang) and ``tests/unit/run.sh`` the unit bench. Every proof runs beside a control
+task on a copy mutated where the change is visible, and that task must end with a
+counterexample. Mutated copies are written by the script from the frozen files into
+build/formal and never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Item
+     - Result
+     - Scope, method and figures
+   * - Survivor 96, ``u_channel.fetched`` inverted (``channel_buffer.sv`` line 37)
+     - open, undecided
+     - Miter of ``channel_buffer`` and ``symbol_select``, release and mutant, fed by the
+       real ``sequencer`` and ``channel_loader``. Engine abc pdr. Neither task was decided:
+       the zero start was stopped by hand after 38 minutes at frame 116, and the any
+       start ran out its 40 minutes at frame 14. The controls (``fetched_sel``
+       inverted) failed in 23 s and 38 s, at step 381 for the any-start control.
+   * - ``column_unit.sv`` line 146, outgoing0 saturated
+     - reached in unit bench
+     - ``column_unit_tb``, 4,096 vectors of ``tests/cases/column_unit``: 22,871 element
+       sums above 31 in valid columns, every result equal to the model's.
+   * - ``column_unit.sv`` line 147, outgoing1 saturated
+     - reached in unit bench
+     - Same run: 23,327 element sums above 31.
+   * - ``extra_column.sv`` line 29, missing element saturated
+     - reached in unit bench
+     - Same run: 2,417 valid columns of a later iteration whose copy has rel[3] = 31.
+   * - ``column_unit.sv`` line 265, unsorted copy in ``sorted_by_rel``
+     - merge step proved, the rest argued
+     - ``summary_order``: the bank's merge output is sorted by (rel, slot, elem) in every
+       bank state whose merge input is sorted and whose new entries are sorted by
+       (rel, elem), with the slot below 18. smtbmc, k-induction, 4.5 s. Control (merge
+       compare reversed) fails in 3 s. The order of ``smallest_four``'s output was not
+       decided within ten minutes and is left to the unit bench.
+
+Survivor 96
+-----------
+
+The mutant reads ``fetched`` inverted, so the word register loads in every cycle that
+does not follow a fetch instead of in the cycle that does. The word reaches the column
+unit only through ``symbol_select``, so the proof compares the channel value ``llr`` of
+two copies of ``channel_buffer`` and ``symbol_select``. Their inputs come from one
+``sequencer`` and one ``channel_loader``, whose own inputs (stream, AHB-side controls,
+write-back syndromes, output space) are free in every cycle. The macros are abstract: an
+access gives any value, which covers every stored word and the undefined read data of a
+write cycle, and the output holds between accesses. Both copies read the same value,
+because their macros receive the same inputs. The synchronized core reset is low in the
+first four cycles, the shortest reset of section Resets, and free afterwards.
+
+Two forms were run. From a start of zeros, the start that sign-off's own mutant proof
+uses, the two ``llr`` must be equal in every cycle. From any start with every register
+of the two copies equal, they must be equal in every cycle in which the column unit
+takes a column (``unit_valid``). The second form cannot compare every cycle, because a
+column issued by the power-up state in the first reset cycle loads a word that only the
+release copy had loaded. No form was decided, so the survivor stays reasoned and not
+proved. The argument of the release notes still stands: a unit fetches at most once in
+two cycles, the word is used at the next column with t mod 10 = 0 at the earliest two
+cycles after its fetch, and the loader writes only a free macro.
+
+Branches
+--------
+
+The unit bench drives summary copies in the range that the merge writes, four entries
+sorted by rel with rel from 0 to 31, and the unit itself produces deviations of 31
+(an element saturated at 31 against a decision at 0). The bench counts each saturation
+in valid columns and fails if one of the three is never reached. Run on the 306
+first-iteration vectors alone it fails with all three counts at 0. Whether the whole
+decoder reaches these sums from a channel input is not known. The top-level bench never
+did.
+
+The unsorted branch of ``sorted_by_rel`` is reached only by an old copy out of order.
+Every old copy that a column of a later iteration reads was written by the merge during
+the previous iteration, because the first slot of every iteration merges every check
+from the empty copy (section Slot schedule). The merge keeps the order by the proof
+above, and ``smallest_four`` ranks its entries by (deviation, element). That schedule
+argument is not proved, and the unit bench checks ``smallest_four``'s output against
+the model only.
