@@ -8,7 +8,8 @@ faults found in that review, and rows S1 to S5 those found in a second review of
 corrected architecture. Row A1 records a later change to the architecture, and the
 changed plan was reviewed again (section Changed plan). Rows U1 to U3 are the faults
 found when the sizing was reviewed against the first synthesis (section One column
-unit). Every fix is part of the
+unit). Rows E1 to E5 and C1 to C6 are the faults found in the two reviews of the counter
+ECO of release 1.1 (section Counter ECO). Every fix is part of the
 ldpc_decoder specification or the ldpc_decoder interface. Bench runs are named by their
 test (test=NAME).
 
@@ -342,3 +343,115 @@ the first synthesis sets the number of column units. Rows U1 to U3 are the fault
        the core.
      - The macro stage's check, seen to fail on a core too narrow (a fault of the
        sign-off configuration), and run record Floorplan at one column unit
+
+Counter ECO
+===========
+
+The first change after release 1.0 was planned as counters cleared by a write. A review
+of that plan against the released interface, register RTL and sign-off configuration gave
+rows E1 to E5, and the plan became the SAMPLE command of the specification, section
+ECO 1. The ECO plan (the patch, the registers that change, the cone transfer, placement,
+scan, clock sinks, the frozen table and the targets) was then reviewed again, by working
+cases in fabric cycles, and gave rows C1 to C6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - DONE_COUNT reads 100 and is cleared by the next write. An event between the
+       read's address phase and the clear's data phase, tens of cycles with a CPU and a
+       bridge between, is in neither interval, and clearing FAIL_COUNT before
+       DONE_COUNT across one failing codeword starts the interval with one fail and no
+       done.
+     - serious
+     - A SAMPLE write copies both counters into read-only sample registers and clears
+       both at one edge, and an event on that edge goes into the new interval. The
+       release registers are unchanged.
+     - The ECO bench's sample runs, swept over the clocks' phase, and the check in every
+       run that samples and counts add up to the status beats sent
+   * - E2
+     - Carrying only the counters' cones leaves the decode treating the new addresses as
+       unmapped and the read path without the samples, so the master sees ERROR while
+       the counters change.
+     - serious
+     - Every register whose next state differs is found by an equivalence run of the
+       release netlist against the patched synthesis before the transplant (163
+       registers).
+     - The ECO sign-off's equiv check, and the equivalence checks of the transplanted and
+       final netlists against the patched RTL
+   * - E3
+     - A clear, an increment and a read of one counter on one edge had two answers (1
+       by the plan, 0 by the release's rule).
+     - minor
+     - Reads keep the release rule with no bypass: a read returns the register as it
+       stands in its address phase.
+     - The ECO bench's reads of every counter and sample register in a SAMPLE write's
+       data phase
+   * - E4
+     - The frozen table held fixed what a functional ECO must change: new flops are new
+       clock sinks, removed gates fail placement, and logic, netlist and base layers
+       change.
+     - minor
+     - Keep ports, pins, pin order, outline, placement and clock tree, list the new flops
+       and removed cells as exceptions with a reason, and keep M8 and M9.
+     - The ECO sign-off's frozen check
+   * - E5
+     - The repair resizes cells, and no target bounded them.
+     - minor
+     - A target on cells resized beside those on cells added, removed and moved and nets
+       rerouted.
+     - The ECO sign-off's goals
+   * - C1
+     - Software writes SAMPLE and reads DONE_SAMPLE in the next transfer. On AHB-Lite
+       that read's address phase is the write's data phase, so it returns the previous
+       sample, and a FAIL_SAMPLE read after it returns the new one: two intervals are
+       paired.
+     - serious
+     - Not fixed in the RTL, because the read rule is fixed by the requirements (E3).
+       The interface's Programming section requires one other transfer or an idle cycle
+       between the SAMPLE write and the first read of a sample register.
+     - The ECO bench's read of each sample register in a SAMPLE write's data phase, which
+       expects the previous sample
+   * - C2
+     - The cells_added and cells_removed bounds leave out the fill cells that the ECO
+       removes beside new cells and adds again.
+     - serious
+     - None, because it is not a fault: the frozen check's figures do not count fill cells. A trial on
+       release 1.0's database with ten fill cells removed gave cells_removed = 0, and an
+       exception that names a fill cell matches no change and fails.
+     - The ECO sign-off's goals and frozen check
+   * - C3
+     - The repair adds buffers after placement, and a legalization with the start cells
+       unlocked moves them, which breaks the placement keep and cells_moved = 0.
+     - serious
+     - Start cells are locked, and held at their size, around every legalization of the
+       ECO, and each ECO stage stops if a start cell has moved.
+     - The ECO stages' own stop, and the frozen check's placement keep and cells_moved
+       goal
+   * - C4
+     - DONE_COUNT at 0xFFFFFFFF with an event on the sample edge gives a sample of
+       0xFFFFFFFF and a count of 1, a sum of 2^32 where release 1.0 shows 0.
+     - minor
+     - The interface says that samples and counts add up modulo 2^32.
+     - The bench's sum check, taken modulo 2^32
+   * - C5
+     - The plan listed no test patch. A mutant that drops the explicit read of SAMPLE
+       returns TABLE[70], non-zero once the table is written, and the release's tests
+       that expect ERROR at 0x018 to 0x020 fail.
+     - minor
+     - The test patch ``eco/tb.patch`` reads SAMPLE after the table is written, and the
+       release's expectations for the new addresses follow the interface.
+     - The ECO bench and its mutants
+   * - C6
+     - The plan spoke of 64 new registers and gave the release's fabric chain lengths as
+       the ECO's.
+     - minor
+     - The specification counts 65 registers (the pending flag included), and the ECO's
+       chains are measured on its layout.
+     - The scan stage's report and the scan flush of the ECO layout
