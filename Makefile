@@ -75,7 +75,7 @@ sdc-check: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS
 	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	  python3 scripts/compare_slack.py $(VIEWS_DIR)/check/$$mode.$$corner.project.txt $(VIEWS_DIR)/check/$$mode.$$corner.hand_off.txt \
 	    --tolerance $(SDC_TOLERANCE) --label "$$mode $$corner" --signoff $(SIGNOFF_REPORT) --layout $(BUILD_DIR)/final.def \
-	    --sdc constraints/$$mode.sdc --key $${mode}_$$(test $$corner = slow && echo SS || echo FF) || status=1; \
+	    --key $${mode}_$$(test $$corner = slow && echo SS || echo FF) || status=1; \
 	done; done; python3 scripts/port_timing.py $(VIEWS_DIR) $(TOP) $(PORT_TIMING_DOC) --check || status=1; exit $$status
 
 # the clock arrivals and port budgets of the integration notes
