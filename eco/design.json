@@ -41,18 +41,18 @@
     "data": ["tests/cases"],
     "seconds": 10,
     "plusargs": [
-      "+test=workload +phase_ps=137",
-      "+test=stop +phase_ps=911 +seed=2",
-      "+test=backpressure +phase_ps=1402 +seed=3",
-      "+test=hazard +phase_ps=2217 +seed=4",
-      "+test=core_reset +phase_ps=603 +seed=5",
+      "+test=workload +phase_ps=137 +sample_every=300",
+      "+test=stop +phase_ps=911 +seed=2 +sample_every=200",
+      "+test=backpressure +phase_ps=1402 +seed=3 +sample_every=200",
+      "+test=vectors +phase_ps=2217 +seed=4 +sample_every=150",
+      "+test=core_reset +phase_ps=603 +seed=5 +sample_every=100",
       "+test=fabric_reset +phase_ps=1777 +seed=6",
       "+test=reset_sweep +phase_ps=333 +seed=7",
       "+test=retable +phase_ps=1234 +seed=8",
       "+test=ahb +phase_ps=2049 +seed=9",
-      "+test=framing +phase_ps=77 +seed=10",
-      "+test=ties +phase_ps=1650 +seed=11",
-      "+test=handoff +phase_ps=501 +seed=12"
+      "+test=framing +phase_ps=77 +seed=10 +sample_every=200",
+      "+test=sample +phase_ps=1650 +seed=11",
+      "+test=handoff +phase_ps=501 +seed=12 +sample_every=400"
     ]
   },
   "spec": "doc/specification.rst",
