@@ -60,3 +60,7 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "an AHB-Lite slave with no burst handling needs only htrans[1], and no register has a field in write data bits 6, 7 or 12 to 31"
 
+[[fault]]
+patch = "tests/faults/sample_drops_event.patch"
+build = "make eco-src"
+fails = "bench:run/test=sample,phase_ps=1650,seed=11"
