@@ -91,3 +91,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 3500
+
+# an increment on the sample edge dropped, which the sample run's sweep must catch
+[[fault]]
+patch = "tests/faults/sample_drops_event.patch"
+build = "make eco-src"
+fails = "bench:run/test=sample,phase_ps=1650,seed=11"
