@@ -13,6 +13,30 @@ them. The pin, outline and port timing tables are generated from that layout by 
 make targets named beside them, and ``make views-check`` fails when they no longer match
 it.
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1, the sampled event counters (specification,
+section ECO 1). Nothing changes at the pins or the outline: the pin table, the pin
+order, the outline, the power straps on M8 and M9, the macro places and the clock tree's
+cells are those of release 1.0, and sign-off's frozen check holds them. The changes that
+integration sees are these:
+
+- Three register addresses, SAMPLE (0x018), DONE_SAMPLE (0x01C) and FAIL_SAMPLE (0x020),
+  which release 1.0 answers with ERROR (interface, section Registers).
+- New views, committed in ``views/1.1/`` and built by ``make views
+  BUILD_DIR=build/eco/layout`` into ``build/eco/layout/views/``. The LEF differs from
+  release 1.0's only in the obstructions over the register block.
+- The port timing of release 1.1 is in ``doc/port_timing_1.1.rst``. The setup slack of
+  the ahb_ inputs at SS falls from 248.8 ps to 11.4 ps, because the read path now
+  decodes the new addresses, and that of the ahb_ outputs from 785.7 to 654.7 ps. The
+  sd_ and dec_ ports move by 1 ps or less.
+- The fab_clk tree has 65 more sinks on 8 of its leaves. Its latency at SS spreads from
+  92.0 to 123.3 ps, where release 1.0 had 90.8 to 111.3 ps (the ECO's change report).
+- The fabric scan chains (38 and 39) hold 455 flops each in place of 422 and 423.
+
+Release 1.0's views stay buildable by ``make views`` and are committed in ``views/``.
+
 Hand-off views
 ==============
 
@@ -261,8 +285,7 @@ in a build folder of its own, from which the views are built again.
 An RTL or test change lives as a patch in ``eco/``. Make applies it to a copy of the
 sources in the ECO's build folder, synthesizes the copy there, and the script carries the
 changed logic into the database, so the released sources keep building the released
-block. No ECO has been made on release 1.0, so the repository has no ``eco/`` folder
-yet.
+block.
 
 The ECO has its own sign-off configuration, which includes the same locked limits and
 adds a [frozen] table with the released database as its start. That table names what
