@@ -15,3 +15,19 @@ ldpc_decoder,setup_slack_ns,0.043667
 ldpc_decoder,synth_cells,58888
 ldpc_decoder,timed_endpoints,76710
 ldpc_decoder,wire_length_um,358919
+ldpc_decoder_eco,bench_column_units,1
+ldpc_decoder_eco,bench_iteration_cycles,2304
+ldpc_decoder_eco,cell_area_um2,11231.7
+ldpc_decoder_eco,core_area_um2,29658.4
+ldpc_decoder_eco,die_area_um2,30417.6
+ldpc_decoder_eco,excepted_endpoints,304
+ldpc_decoder_eco,exceptions,17
+ldpc_decoder_eco,hold_slack_ns,0.002715
+ldpc_decoder_eco,iteration_unit_cycles,2304
+ldpc_decoder_eco,max_delays_ns,13.443
+ldpc_decoder_eco,period_ns,0.943
+ldpc_decoder_eco,power_mw,95.0039
+ldpc_decoder_eco,setup_slack_ns,0.043677
+ldpc_decoder_eco,synth_cells,59184
+ldpc_decoder_eco,timed_endpoints,76970
+ldpc_decoder_eco,wire_length_um,373742
