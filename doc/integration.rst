@@ -28,9 +28,9 @@ integration sees are these:
   BUILD_DIR=build/eco/layout`` into ``build/eco/layout/views/``. The LEF differs from
   release 1.0's only in the obstructions over the register block.
 - The port timing of release 1.1 is in ``doc/port_timing_1.1.rst``. The setup slack of
-  the ahb_ inputs at SS falls from 248.8 ps to 11.4 ps, because the read path now
-  decodes the new addresses, and that of the ahb_ outputs from 785.7 to 654.7 ps. The
-  sd_ and dec_ ports move by 1 ps or less.
+  the ``ahb_`` inputs at SS falls from 248.8 ps to 11.4 ps, because the read path now
+  decodes the new addresses, and that of the ``ahb_`` outputs from 785.7 to 654.7 ps. The
+  ``sd_`` and ``dec_`` ports move by 1 ps or less.
 - The fab_clk tree has 65 more sinks on 8 of its leaves. Its latency at SS spreads from
   92.0 to 123.3 ps, where release 1.0 had 90.8 to 111.3 ps (the ECO's change report).
 - The fabric scan chains (38 and 39) hold 455 flops each in place of 422 and 423.

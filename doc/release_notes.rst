@@ -2,6 +2,53 @@
 ldpc_decoder release notes
 ===========================
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1, the sampled event counters: SAMPLE, DONE_SAMPLE
+and FAIL_SAMPLE at 0x018, 0x01C and 0x020 (interface, section Samples). It is built by an
+ECO on release 1.0's routed database, so the pins, outline, power grid, macros and clock
+tree's cells are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Change
+     - ``eco/rtl.patch`` (register block only) and ``eco/tb.patch``, applied by make to a
+       copy in ``build/eco/src``. 163 registers change, 65 of them new. 1,172 cells added,
+       844 removed, none moved or resized among release 1.0's cells
+   * - Sign-off
+     - SIGNOFF PASS of ``signoff/ldpc_decoder_eco.toml`` in run eco_signoff_1, with the
+       frozen check against release 1.0's routed layout and the ECO's targets met. The
+       project's own checks pass on the ECO layout except the view check (below)
+   * - Committed views
+     - ``views/1.1/ldpc_decoder.lef``, ``views/1.1/ldpc_decoder.slow.lib`` and
+       ``views/1.1/ldpc_decoder.fast.lib``, checked by the ECO's sign-off
+   * - Built views
+     - ``make views BUILD_DIR=build/eco/layout``, into ``build/eco/layout/views/``
+
+Known limits of release 1.1, beside those of release 1.0:
+
+- Release 1.1 has had no release run. ``make signoff SIGNOFF_FLAGS=--release`` from a
+  clean checkout, which signs off release 1.0 and then the ECO with every fault planted,
+  was not run, so the ECO's fault (an increment dropped on the sample edge) has been
+  tried only by hand in a copy of the project, where the sample run caught it.
+- The view check fails on the ECO layout. Its hand-off views read the worst setup at SS
+  32.3 ps (func) and 38.1 ps (shift) below sign-off, beyond the check's 18.9 ps, because
+  the layout flow's extraction gives the new read path's nets about 9% more capacitance
+  than sign-off's. The hand-off views are pessimistic there (``ahb_`` inputs at 11.4 ps of
+  setup slack, against sign-off's 52.4 ps on the same path). The item stands in
+  signoff/pending.
+- A read of a sample register right behind the SAMPLE write returns the previous sample,
+  as the read rule requires, so software must put one transfer between them.
+- The fabric clock's latency spreads 12 ps more than in release 1.0, and worst hold at FF
+  is +2.7 ps (release 1.0: +3.9 ps).
+- Mutants drawn with seeds 2, 3 and 4 leave survivors in release 1.0's logic (run record
+  eco_signoff_1). None lies in the new logic, and none has a better test yet.
+
 Release 1.0
 ===========
 
