@@ -12,12 +12,15 @@ SIGNOFF_CONFIG ?= ldpc_decoder_eco
 SIGNOFF_INPUTS = $(ECO_NETLIST) eco-frozen-check
 COMMITTED_VIEWS ?= views/1.1
 PORT_TIMING_DOC ?= doc/port_timing_1.1.rst
+VIEWS_SCRIPT ?= flow/eco_views.tcl
+VIEWS_SPEF_RULE = 1
 endif
 FINAL_STAGE ?= 14_finish
 GLOBAL_ROUTE_DB ?= $(BUILD_DIR)/11_global_route.odb
 SIGNOFF_CONFIG ?= ldpc_decoder
 SIGNOFF_INPUTS = $(NETLIST)
 COMMITTED_VIEWS ?= views
+VIEWS_SCRIPT ?= flow/views.tcl
 PORT_TIMING_DOC ?= doc/port_timing.rst
 SYNTH_DIR ?= build/synth
 FUNC_SDC := constraints/func.sdc
@@ -57,9 +60,17 @@ TIMER = openroad -threads $(THREADS) -no_splash -exit
 views: $(BUILD_DIR)/final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib) $(HAND_OFF_SDC)
 
 # one session a corner, because with both loaded the fast view takes the slow clock-to-output
-$(VIEWS_DIR)/$(TOP).%.lib: $(BUILD_DIR)/$(FINAL_STAGE).odb flow/views.tcl
+$(VIEWS_DIR)/$(TOP).%.lib: $(BUILD_DIR)/$(FINAL_STAGE).odb $(VIEWS_SCRIPT) $(if $(VIEWS_SPEF_RULE),$(VIEWS_DIR)/$(TOP).%.spef)
 	mkdir -p $(dir $@)
-	VIEW_CORNER=$* $(PNR) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+	VIEW_CORNER=$* $(PNR) $(VIEWS_SCRIPT) > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+
+# release 1.1's parasitics, extracted from the final DEF as sign-off extracts them
+ifdef VIEWS_SPEF_RULE
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).spef)
+$(VIEWS_DIR)/$(TOP).%.spef: $(BUILD_DIR)/$(FINAL_STAGE).odb flow/extract.tcl
+	mkdir -p $(dir $@)
+	VIEW_CORNER=$* $(TIMER) flow/extract.tcl > $(VIEWS_DIR)/$*.spef.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.spef.log; exit 1; }
+endif
 
 # openroad writes the hand-off constraints, because under the router the helper picks another reference register
 # than sign-off does, which moved the sd_ port slacks by 0.76 ps on the two-unit layout
