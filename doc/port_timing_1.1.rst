@@ -3,25 +3,25 @@
 ========  ======  ==========  =========
 Clock     Corner  Early (ps)  Late (ps)
 ========  ======  ==========  =========
-core_clk  FF      126.3       147.8
-core_clk  SS      212.9       248.5
-fab_clk   FF      56.2        66.1
-fab_clk   SS      95.1        113.4
+core_clk  FF      127.6       148.6
+core_clk  SS      213.3       251.1
+fab_clk   FF      56.0        65.9
+fab_clk   SS      94.3        112.6
 ========  ======  ==========  =========
 
 ================  ========  ======  ==============  ==============  ================  ===============
 Ports             Clock     Corner  Max delay (ps)  Min delay (ps)  Setup slack (ps)  Hold slack (ps)
 ================  ========  ======  ==============  ==============  ================  ===============
-``sd_`` inputs    core_clk  SS      673.5           212.9           50.5              46.2
-``sd_`` inputs    core_clk  FF      572.8           126.3           249.6             13.0
-sd_ready          core_clk  SS      176.5           -212.9          197.2             243.5
-sd_ready          core_clk  FF      277.2           -126.3          332.3             120.2
-dec_ready         core_clk  SS      673.5           212.9           109.0             56.1
-dec_ready         core_clk  FF      572.8           126.3           289.1             22.5
-``dec_`` outputs  core_clk  SS      176.5           -212.9          183.8             139.4
-``dec_`` outputs  core_clk  FF      277.2           -126.3          337.1             62.6
-``ahb_`` inputs   fab_clk   SS      1363.4          95.1            11.4              47.5
-``ahb_`` inputs   fab_clk   FF      1316.1          56.2            610.2             21.3
-``ahb_`` outputs  fab_clk   SS      1136.6          -95.1           654.7             145.3
-``ahb_`` outputs  fab_clk   FF      1183.9          -56.2           955.3             63.9
+``sd_`` inputs    core_clk  SS      676.1           213.3           54.2              45.0
+``sd_`` inputs    core_clk  FF      573.6           127.6           251.9             13.3
+sd_ready          core_clk  SS      173.9           -213.3          198.4             239.9
+sd_ready          core_clk  FF      276.4           -127.6          331.2             117.7
+dec_ready         core_clk  SS      676.1           213.3           111.2             53.5
+dec_ready         core_clk  FF      573.6           127.6           290.8             21.8
+``dec_`` outputs  core_clk  SS      173.9           -213.3          193.4             136.1
+``dec_`` outputs  core_clk  FF      276.4           -127.6          340.8             60.4
+``ahb_`` inputs   fab_clk   SS      1362.6          94.3            49.5              47.0
+``ahb_`` inputs   fab_clk   FF      1315.9          56.0            627.6             20.7
+``ahb_`` outputs  fab_clk   SS      1137.4          -94.3           677.9             142.5
+``ahb_`` outputs  fab_clk   FF      1184.1          -56.0           965.0             62.8
 ================  ========  ======  ==============  ==============  ================  ===============
