@@ -9,7 +9,8 @@ commit). Release 1.0's stages were not rebuilt: every one of their content sums 
 
 Sign-off gave **SIGNOFF PASS** for ldpc_decoder_eco: 31 passed, N/A antenna (the kit has no
 rules), levels and record (written, not compared), in 29 minutes. The project's own checks
-passed on the ECO layout except the view check, whose miss is listed in signoff/pending.
+passed on the ECO layout except the view check, whose miss was then listed in
+signoff/pending and closed in run record eco_views_1.
 
 What was carried
 ================
@@ -62,9 +63,11 @@ Layout
   core 1.08%.
 - IR drop: VDD 0.78% (5.47 mV) at 95.0 mW, as in release 1.0 (estimate).
 - DRC: 0 violations beyond stock, on 63 of 315 windows. With seeds 2, 3 and 4 (each its
-  own run of the drc check) the deck also found 0 violations on 63 windows each. The
-  windows' places were not extracted, so how many of them cover the ECO's region is not
-  known.
+  own run of the drc check) the deck also found 0 violations on 63 windows each.
+  ``scripts/drc_windows.py`` placed each drawn window from its GDS. Of the 45 windows
+  that meet the new cells' placement region (66.03, 108.64 to 142.19, 146.61 um, from
+  stage 3_eco_place), the draws took 15, 14, 11 and 11, and 28 together. The four draws
+  cover 165 of the 315 windows. Rerouted nets that leave the region were not located.
 - LVS pass, routing pass, router 0 violations.
 - Scan flush of all 40 chains (fabric chains 455 and 455 flops), reset X check and layout
   targets pass. SLVT 0%, reserved M7 tracks empty.
@@ -91,4 +94,5 @@ Failures on the way
   setup 38.1 ps below sign-off, beyond its bound of 18.9 ps. The layout flow's extraction
   gives the read path's nets about 9% more capacitance than sign-off's. A repair with a
   setup margin of 25 ps (12.1 ps after) or 60 ps (0.9 ps, with 30 slew misses) did not
-  lift the path, and the margin stays at 5 ps.
+  lift the path, and the margin stays at 5 ps. The cause was the layout flow's
+  extraction, and the views were built again on sign-off's (run record eco_views_1).
