@@ -28,9 +28,11 @@ integration sees are these:
   BUILD_DIR=build/eco/layout`` into ``build/eco/layout/views/``. The LEF differs from
   release 1.0's only in the obstructions over the register block.
 - The port timing of release 1.1 is in ``doc/port_timing_1.1.rst``. The setup slack of
-  the ``ahb_`` inputs at SS falls from 248.8 ps to 11.4 ps, because the read path now
-  decodes the new addresses, and that of the ``ahb_`` outputs from 785.7 to 654.7 ps. The
-  ``sd_`` and ``dec_`` ports move by 1 ps or less.
+  the ``ahb_`` inputs at SS falls from 248.8 ps to 49.5 ps, because the read path now
+  decodes the new addresses, and that of the ``ahb_`` outputs from 785.7 to 677.9 ps.
+  The ``sd_`` and ``dec_`` ports move by up to 11 ps, mostly because release 1.1's SPEF
+  is sign-off's extraction, where release 1.0's came from the layout flow's own, which
+  reads about 12% more wire capacitance (run record eco_views_1).
 - The fab_clk tree has 65 more sinks on 8 of its leaves. Its latency at SS spreads from
   92.0 to 123.3 ps, where release 1.0 had 90.8 to 111.3 ps (the ECO's change report).
 - The fabric scan chains (38 and 39) hold 455 flops each in place of 422 and 423.
@@ -256,14 +258,17 @@ What the views do not model
   early and late, as inside the block). Timed so, the models match the block's own timing
   of every port within 1 ps on the optimistic side, and they are up to 5.6 ps
   pessimistic at SS and 3.1 ps at FF (``make views-check`` on the layout of run
-  signoff_4).
+  signoff_4). Release 1.1's models are up to 9.5 ps pessimistic at SS and 2.9 ps at FF
+  (run record eco_views_1).
 - The models are written from the layout's constraints, with scan_en free and the scan
   ports timed, and they leave out path exceptions with -through or -to. At the top, set
   scan_en by case analysis as the mode requires, and leave the scan ports untimed in
   mode func.
 - The reset inputs' one-cycle bound is not in the models, as described above.
-- The hand-off SPEF comes from the layout flow's extraction, and sign-off extracts on its
-  own. On the layout of run signoff_4 the hand-off views gave 8.3 ps less setup slack at
+- Release 1.0's hand-off SPEF comes from the layout flow's extraction, and sign-off
+  extracts on its own. Release 1.1's SPEF is OpenROAD's extraction of the final DEF and
+  equals sign-off's, so its views give sign-off's slacks (run record eco_views_1). On the
+  layout of run signoff_4 the hand-off views gave 8.3 ps less setup slack at
   SS and 1.2 ps more hold slack at FF than sign-off. On the earlier two-unit layout of
   run signoff_2 the same session with sign-off's SPEF gave sign-off's figures of mode
   func at both corners to 0.01 ps, so the parasitics were the whole difference there.

@@ -23,12 +23,14 @@ tree's cells are those of release 1.0.
    * - Sign-off
      - SIGNOFF PASS of ``signoff/ldpc_decoder_eco.toml`` in run eco_signoff_1, with the
        frozen check against release 1.0's routed layout and the ECO's targets met. The
-       project's own checks pass on the ECO layout except the view check (below)
+       project's own checks pass on the ECO layout
    * - Committed views
      - ``views/1.1/ldpc_decoder.lef``, ``views/1.1/ldpc_decoder.slow.lib`` and
        ``views/1.1/ldpc_decoder.fast.lib``, checked by the ECO's sign-off
    * - Built views
-     - ``make views BUILD_DIR=build/eco/layout``, into ``build/eco/layout/views/``
+     - ``make views BUILD_DIR=build/eco/layout``, into ``build/eco/layout/views/``. The
+       SPEF is extracted by OpenROAD from the final DEF and equals sign-off's, and the
+       Liberty models are written on it (run record eco_views_1)
 
 Known limits of release 1.1, beside those of release 1.0:
 
@@ -36,12 +38,12 @@ Known limits of release 1.1, beside those of release 1.0:
   clean checkout, which signs off release 1.0 and then the ECO with every fault planted,
   was not run, so the ECO's fault (an increment dropped on the sample edge) has been
   tried only by hand in a copy of the project, where the sample run caught it.
-- The view check fails on the ECO layout. Its hand-off views read the worst setup at SS
-  32.3 ps (func) and 38.1 ps (shift) below sign-off, beyond the check's 18.9 ps, because
-  the layout flow's extraction gives the new read path's nets about 9% more capacitance
-  than sign-off's. The hand-off views are pessimistic there (``ahb_`` inputs at 11.4 ps of
-  setup slack, against sign-off's 52.4 ps on the same path). The item stands in
-  signoff/pending.
+- Release 1.0's hand-off SPEF, from the layout flow's own extraction, holds about 12%
+  more wire capacitance than sign-off's. Release 1.0's views stay as released, and the
+  views of release 1.1 replace them.
+- The setup slack of the ``ahb_`` inputs at SS is 49.5 ps under the hand-off constraints
+  (release 1.0: 248.8 ps on its own SPEF), because the read path decodes the new
+  addresses.
 - A read of a sample register right behind the SAMPLE write returns the previous sample,
   as the read rule requires, so software must put one transfer between them.
 - The fabric clock's latency spreads 12 ps more than in release 1.0, and worst hold at FF

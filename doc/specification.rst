@@ -1021,9 +1021,12 @@ also drive unchanged logic and stay.
 Placement, scan and clock
 -------------------------
 
-Fill cells are removed only in a region around the register block at the north edge,
-where the new cells are legalized in free rows. Every start cell is locked during
-legalization, so none moves. The holes that removed cells leave are filled again.
+Each new cell starts at the mean place of the cells that it shares data nets with,
+held inside the register block's box at the north edge widened by a margin, and is
+legalized in free rows there. Fill and decap cells are removed only in the new cell's own
+row, within half its width and 2 um of its start, and before its repair the ECO clears
+them in the same way beside every ECO cell, to give room for sizing and buffers. Every start cell is locked during legalization, so none moves.
+The finish stage fills the rows again.
 
 The 65 new flops join the two fabric chains by location (422 and 423 flops in release
 1.0, at most 800 a chain), and the 38 core chains stay as they are. The scan ports and
