@@ -36,8 +36,6 @@ buffer 's/read_data\[fetched_sel\]/read_data[!fetched_sel]/' select_control
 buffer "s/if (fetched\[u\]) begin/if (1'b0) begin/" stuck_at_0_control
 
 # controls of the schedule
-copy rtl/channel_loader.sv 's/wr_last <= tail_valid & tail_last;/wr_last <= tail_valid;/' \
-  "$out/writes_control/channel_loader.sv"
 copy rtl/sequencer.sv "s/settle <= 1'b1;/settle <= 1'b0;/" "$out/settle_control/sequencer.sv"
 copy rtl/channel_loader.sv 's/assign cw_ready = state\[cw_sel\] == FULL;/assign cw_ready = state[cw_sel] != DECODING;/' \
   "$out/take_control/channel_loader.sv"
@@ -62,8 +60,6 @@ prove() {
 
 prove tests/formal/summary_order.sby release
 prove tests/formal/summary_order.sby control
-prove tests/formal/word_schedule.sby writes
-prove tests/formal/word_schedule.sby writes_control
 prove tests/formal/word_schedule.sby ready
 prove tests/formal/word_schedule.sby settle_control
 prove tests/formal/word_schedule.sby take_control

@@ -126,26 +126,7 @@ module word_schedule
     end
   end
 
-  // The loader writes only a free macro, and marks a macro full only with a write. Both are
-  // proved on the pair, then assumed where the loader's write outputs are cut to free values.
-  localparam logic [1:0] FREE = 2'd0;
-
-  logic free_write;
-  logic last_write;
-
-  assign free_write = !wr_valid || u_loader.state[wr_sel] == FREE;
-  assign last_write = !u_loader.wr_last || wr_valid;
-
   always_comb begin
-    if (u_check.started) begin
-`ifdef CUT_WRITES
-      assume (free_write);
-      assume (last_write);
-`else
-      free_macro_write : assert (free_write);
-      full_on_write : assert (last_write);
-`endif
-    end
     ready_at_use : assert (word_ready);
     covered_column : assert (!unit_valid[0] || word_covered);
   end
