@@ -17,10 +17,10 @@ Replaces the row of survivor 96 in the table of section Unreached logic of relea
        twin, ``fetched`` stuck at 1
      - proved invisible to the column unit (one unit)
      - The schedule of the word register is proved on ``sequencer`` and ``channel_loader``
-       from any state with the shortest reset (abc pdr, 136 s, 7 s and 1 s). Under that
-       schedule, two copies of ``channel_buffer`` and ``symbol_select`` give the same
-       ``llr`` in every cycle in which the column unit takes a column (smtbmc, k-induction,
-       6 s for each mutant). Each of the six controls fails within 6 s.
+       from any state with the shortest reset (abc pdr, 46 s and 1 s). Under that schedule,
+       two copies of ``channel_buffer`` and ``symbol_select`` give the same ``llr`` in every
+       cycle in which the column unit takes a column (smtbmc, k-induction, 6 s and 5 s).
+       Each of the five controls fails within 7 s.
 
 Survivor 96
 -----------
@@ -34,13 +34,12 @@ load never follows a fetch, so the mutant loaded the macro output in it, and tha
 still holds the word fetched last. Both mutants therefore hold the same word as release
 1.0 at that load.
 
-One miter of both copies behind the real sequencer and loader was not decided by abc pdr
-within 40 minutes. The proof is therefore split into a schedule proved on the sequencer and
-the loader, and an equivalence of the channel buffer that assumes exactly that schedule.
-Both parts use one monitor, ``word_use_check``, on the same signals: ``fetch_valid``,
-``decode_sel``, ``wr_valid``, ``wr_sel``, ``symbol_valid`` and ``symbol_pos``. A use is
-a cycle with ``symbol_valid`` and ``symbol_pos`` = 0, after which ``symbol_select`` loads
-the word register. A unit's word is tracked from the cycle after its fetch for as long as
+The proof has two parts, which use one monitor, ``word_use_check``, on the same signals:
+``fetch_valid``, ``decode_sel``, ``wr_valid``, ``wr_sel``, ``symbol_valid`` and
+``symbol_pos``. The first proves a schedule on the sequencer and the loader, and the second
+proves the equivalence of the channel buffer under exactly that schedule. A use is a cycle
+with ``symbol_valid`` and ``symbol_pos`` = 0, after which ``symbol_select`` loads the word
+register. A unit's word is tracked from the cycle after its fetch for as long as
 ``decode_sel`` holds and the selected macro is neither read nor written. The schedule
 holds for any input values of the sequencer and the loader, including the write-back
 syndromes that return from the column unit, so the two parts compose in the closed loop.
@@ -61,23 +60,18 @@ Resets) and free afterwards. Each property holds in every cycle after the first.
    * - Property
      - Statement
      - Task and time
-   * - ``free_macro_write``
-     - The loader writes only a macro in state free, and marks a macro full only in a
-       write cycle.
-     - ``writes``, 136 s
    * - ``ready_at_use``
      - At every use, the unit's word is tracked and the unit did not fetch in the cycle
        before.
-     - ``ready``, 7 s
+     - ``ready``, 46 s
    * - ``covered_column``
      - The column unit takes a column (``unit_valid``) only three cycles or more after a
        use.
      - ``covered``, 1 s
 
-The engine is abc pdr. ``ready_at_use`` is proved with the loader's write outputs
-(``wr_valid``, ``wr_sel``, ``wr_last``) cut to free values that obey
-``free_macro_write``, which covers every behaviour of the real loader. Without the cut it
-was not decided within 20 minutes.
+The engine is abc pdr, run without its anytime schedule. With that schedule
+``ready_at_use`` was not decided within 13 minutes, and neither was the earlier single
+miter of both copies behind the sequencer and the loader within 40 minutes.
 
 Channel buffer
 ~~~~~~~~~~~~~~
@@ -107,7 +101,7 @@ copies are equal after a use.
      - proved, 6 s
    * - ``if (1'b1)``, ``fetched`` stuck at 1
      - ``stuck_at_1``
-     - proved, 6 s
+     - proved, 5 s
 
 Controls
 ~~~~~~~~
@@ -122,27 +116,24 @@ and it must end with a counterexample.
    * - Task
      - Change
      - Result and time
-   * - ``writes_control``
-     - ``channel_loader.sv`` line 158: a macro is marked full at every tail write
-     - ``free_macro_write`` fails at step 16, 2 s
-   * - ``take_control``
-     - ``channel_loader.sv`` line 119: ``cw_ready`` for any macro not in decode
-     - ``free_macro_write`` fails at step 10, 2 s
    * - ``settle_control``
      - ``sequencer.sv`` line 249: no settle cycle after a start
-     - ``ready_at_use`` fails at step 9, 1 s
+     - ``ready_at_use`` fails at step 307, 7 s
+   * - ``take_control``
+     - ``channel_loader.sv`` line 119: ``cw_ready`` for any macro not in decode
+     - ``ready_at_use`` fails at step 18, 1 s
    * - ``covered_control``
      - ``sequencer.sv`` line 477: ``unit_valid`` one stage early
      - ``covered_column`` fails at step 307, 6 s
    * - ``select_control``
      - ``channel_buffer.sv`` line 42: ``fetched_sel`` inverted
-     - ``llr`` differ at step 5, 3 s
+     - ``llr`` differ at step 5, 2 s
    * - ``stuck_at_0_control``
      - ``channel_buffer.sv`` line 41: the word register never loads
      - ``llr`` differ at step 5, 2 s
 
-The figures are from one ``make proofs`` run at commit 386f1a1, one task at a time, which
-took 3 min 2 s with the summary order proof.
+The figures are from one ``make proofs`` run at commit 0dd82d6, one task at a time, which
+took 1 min 27 s with the summary order proof.
 
 Not covered
 ~~~~~~~~~~~
