@@ -69,9 +69,11 @@ Resets) and free afterwards. Each property holds in every cycle after the first.
        use.
      - ``covered``, 1 s
 
-The engine is abc pdr, run without its anytime schedule. With that schedule
-``ready_at_use`` was not decided within 13 minutes, and neither was the earlier single
-miter of both copies behind the sequencer and the loader within 40 minutes.
+The engine is abc pdr, run without its anytime schedule, with which ``ready_at_use`` was
+not decided within 13 minutes. The earlier single miter of both copies behind the
+sequencer and the loader was decided neither within 40 minutes with that schedule nor
+within 30 minutes without it (from a start of zeros and from any start, frames 109 and
+96), which is why the proof is split.
 
 Channel buffer
 ~~~~~~~~~~~~~~
