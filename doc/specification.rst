@@ -955,7 +955,8 @@ first one-unit synthesis. The die area is bounded by the specification's limit o
 31,000 um2. ``COLUMN_UNITS`` is 1, K_MISSING is 1.
 
 ECO 1: sampled event counters
-======================
+=============================
+
 Release 1.1 adds a sample command to the register block. A word write of SAMPLE copies
 DONE_COUNT and FAIL_COUNT into DONE_SAMPLE and FAIL_SAMPLE and clears both counters at
 the edge that ends its data phase, so software takes both counts at one instant and starts
@@ -1070,17 +1071,17 @@ nets_rerouted   3,500     about 2,130 nets change pins (1,101 new cone nets, abo
 
 Fill cells are not counted in these figures. Every limit of the block applies to the ECO
 unchanged.
-=======
 Unreached logic of release 1.0
 ==============================
 
 Sign-off of release 1.0 left one surviving mutant and four branches that no bench run
-reaches. Each was then proved unreachable, reached by a unit bench or left open, as the
-table gives. ``make proofs`` runs the proofs (``tests/formal/run.sh``, SBY with Yosys and
-read_slang) and ``tests/unit/run.sh`` the unit bench. Every proof runs beside a control
-task on a copy mutated where the change is visible, and that task must end with a
-counterexample. Mutated copies are written by the script from the frozen files into
-build/formal and never committed.
+reaches, and mutants drawn with other seeds on release 1.1 left a twin of the survivor.
+Each is proved unreachable or invisible, or reached by a unit bench, as the table gives.
+``make proofs`` runs the proofs (``tests/formal/run.sh`` and ``tests/formal/run_order.sh``,
+SBY with Yosys and read_slang, and ABC), and ``tests/unit/run.sh`` the unit bench. Every
+proof runs beside a control task on a copy mutated where the change is visible, and that
+task must end with a counterexample. Mutated copies are written by the scripts from the
+frozen files into build/formal and never committed. Every proof is of the one-unit build.
 
 .. list-table::
    :header-rows: 1
@@ -1089,13 +1090,14 @@ build/formal and never committed.
    * - Item
      - Result
      - Scope, method and figures
-   * - Survivor 96, ``u_channel.fetched`` inverted (``channel_buffer.sv`` line 37)
-     - open, undecided
-     - Miter of ``channel_buffer`` and ``symbol_select``, release and mutant, fed by the
-       real ``sequencer`` and ``channel_loader``. Engine abc pdr. Neither task was decided:
-       the zero start was stopped by hand after 38 minutes at frame 116, and the any
-       start ran out its 40 minutes at frame 14. The controls (``fetched_sel``
-       inverted) failed in 23 s and 38 s, at step 381 for the any-start control.
+   * - Survivor 96, ``u_channel.fetched`` inverted (``channel_buffer.sv`` line 37), and its
+       twin, ``fetched`` stuck at 1
+     - proved invisible to the column unit
+     - The schedule of the word register is proved on ``sequencer`` and ``channel_loader``
+       from any state with the shortest reset (abc pdr). Under that schedule, two copies
+       of ``channel_buffer`` and ``symbol_select`` give the same ``llr`` in every cycle in
+       which the column unit takes a column (smtbmc, k-induction). Five controls fail
+       (section Survivor 96).
    * - ``column_unit.sv`` line 146, outgoing0 saturated
      - reached in unit bench
      - ``column_unit_tb``, 4,096 vectors of ``tests/cases/column_unit``: 22,871 element
@@ -1107,36 +1109,142 @@ build/formal and never committed.
      - reached in unit bench
      - Same run: 2,417 valid columns of a later iteration whose copy has rel[3] = 31.
    * - ``column_unit.sv`` line 265, unsorted copy in ``sorted_by_rel``
-     - merge step proved, the rest argued
-     - ``summary_order``: the bank's merge output is sorted by (rel, slot, elem) in every
-       bank state whose merge input is sorted and whose new entries are sorted by
-       (rel, elem), with the slot below 18. smtbmc, k-induction, 4.5 s. Control (merge
-       compare reversed) fails in 3 s. The order of ``smallest_four``'s output was not
-       decided within ten minutes and is left to the unit bench.
+     - proved unreachable after reset
+     - Five proofs joined by an induction over cycles (section Copy order):
+       ``kept_order`` on ``smallest_four`` alone (ABC dsat on its miter outputs),
+       ``entry_route`` on ``column_unit`` and ``check_crossbar``, ``summary_order`` on one
+       bank, ``copy_history`` on ``sequencer`` and the four banks (k-induction over 18
+       cycles) and ``old_route`` on ``sequencer`` and ``check_crossbar``. Each has a
+       control that fails.
 
 Survivor 96
 -----------
 
-The mutant reads ``fetched`` inverted, so the word register loads in every cycle that
-does not follow a fetch instead of in the cycle that does. The word reaches the column
-unit only through ``symbol_select``, so the proof compares the channel value ``llr`` of
-two copies of ``channel_buffer`` and ``symbol_select``. Their inputs come from one
-``sequencer`` and one ``channel_loader``, whose own inputs (stream, AHB-side controls,
-write-back syndromes, output space) are free in every cycle. The macros are abstract: an
-access gives any value, which covers every stored word and the undefined read data of a
-write cycle, and the output holds between accesses. Both copies read the same value,
-because their macros receive the same inputs. The synchronized core reset is low in the
-first four cycles, the shortest reset of section Resets, and free afterwards.
+The mutant reads the load flag inverted (``if (!fetched[u])``, line 41 in the process
+that begins at line 37). Its word register loads the macro output in every cycle that does
+not follow a fetch, instead of in the cycle that does. The twin from another seed,
+``fetched`` stuck at 1, loads it in every cycle. Neither can be seen by the column unit in
+the one-unit build. When ``symbol_select`` loads the word register, the cycle before that
+load never follows a fetch, so the mutant loaded the macro output in it, and that output
+still holds the word fetched last. Both mutants therefore hold the same word as release
+1.0 at that load.
 
-Two forms were run. From a start of zeros, the start that sign-off's own mutant proof
-uses, the two ``llr`` must be equal in every cycle. From any start with every register
-of the two copies equal, they must be equal in every cycle in which the column unit
-takes a column (``unit_valid``). The second form cannot compare every cycle, because a
-column issued by the power-up state in the first reset cycle loads a word that only the
-release copy had loaded. No form was decided, so the survivor stays reasoned and not
-proved. The argument of the release notes still stands: a unit fetches at most once in
-two cycles, the word is used at the next column with t mod 10 = 0 at the earliest two
-cycles after its fetch, and the loader writes only a free macro.
+The proof has two parts, which use one monitor, ``word_use_check``, on the same signals:
+``fetch_valid``, ``decode_sel``, ``wr_valid``, ``wr_sel``, ``symbol_valid`` and
+``symbol_pos``. The first proves a schedule on the sequencer and the loader, and the second
+proves the equivalence of the channel buffer under exactly that schedule. A use is a cycle
+with ``symbol_valid`` and ``symbol_pos`` = 0, after which ``symbol_select`` loads the word
+register. A unit's word is tracked from the cycle after its fetch for as long as
+``decode_sel`` holds and the selected macro is neither read nor written. The schedule
+holds for any input values of the sequencer and the loader, including the write-back
+syndromes that return from the column unit, so the two parts compose in the closed loop.
+
+Schedule
+~~~~~~~~
+
+``word_schedule`` holds the sequencer and the loader of release 1.0. All their inputs are
+free in every cycle: the stream, the AHB-side controls, the limit, the code table, the
+write-back syndromes and the output space. They start from any register state, with the
+synchronized core reset low for the first four cycles (the shortest reset of section
+Resets) and free afterwards. Each property holds in every cycle after the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Property
+     - Statement
+     - Task and time
+   * - ``ready_at_use``
+     - At every use, the unit's word is tracked and the unit did not fetch in the cycle
+       before.
+     - ``ready``, 48 s
+   * - ``covered_column``
+     - The column unit takes a column (``unit_valid``) only three cycles or more after a
+       use.
+     - ``covered``, 1 s
+
+The engine is abc pdr, run without its anytime schedule, with which ``ready_at_use`` was
+not decided within 13 minutes. The earlier single miter of both copies behind the
+sequencer and the loader was decided neither within 40 minutes with that schedule nor
+within 30 minutes without it (from a start of zeros and from any start, frames 109 and
+96), which is why the proof is split.
+
+Channel buffer pair
+~~~~~~~~~~~~~~~~~~~
+
+``channel_word_pair`` holds two copies of ``channel_buffer`` and ``symbol_select``, the
+release and the mutant, whose inputs are free except that they obey ``ready_at_use``. The
+macros are abstract. An access gives any value, which covers every stored word and the
+undefined read data of a write cycle, and the output holds between accesses. Both copies
+read the same value, because they stand for one macro pair with the same inputs. The copies
+start from any state in which they are equal. The two ``llr`` must be equal in the first
+cycle and from three cycles after the first use, so, with ``covered_column``, in every
+cycle in which the column unit takes a column. smtbmc with Yices proves this by k-induction
+at depth 10, together with four invariants that the induction needs: the two copies keep
+equal control registers, the monitor starts clear, a tracked word that was not fetched in
+the cycle before sits on the output of its macro, and the ``current`` registers of the two
+copies are equal after a use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Mutant at line 41
+     - Task
+     - Result and time
+   * - ``if (!fetched[u])``, survivor 96
+     - ``mutant_96``
+     - proved, 6 s
+   * - ``if (1'b1)``, ``fetched`` stuck at 1
+     - ``stuck_at_1``
+     - proved, 5 s
+
+Controls
+~~~~~~~~
+
+Each control is a copy of a frozen file with one line changed where the change is visible,
+and it must end with a counterexample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Task
+     - Change
+     - Result and time
+   * - ``settle_control``
+     - ``sequencer.sv`` line 249: no settle cycle after a start
+     - ``ready_at_use`` fails at step 307, 6 s
+   * - ``take_control``
+     - ``channel_loader.sv`` line 119: ``cw_ready`` for any macro not in decode
+     - ``ready_at_use`` fails at step 18, 1 s
+   * - ``covered_control``
+     - ``sequencer.sv`` line 477: ``unit_valid`` one stage early
+     - ``covered_column`` fails at step 307, 6 s
+   * - ``select_control``
+     - ``channel_buffer.sv`` line 42: ``fetched_sel`` inverted
+     - ``llr`` differ at step 5, 2 s
+   * - ``stuck_at_0_control``
+     - ``channel_buffer.sv`` line 41: the word register never loads
+     - ``llr`` differ at step 5, 2 s
+
+The figures are from one ``make proofs`` run after the proofs were joined, one task at a
+time on one core, which took 8 min 22 s for both scripts.
+
+Not covered
+~~~~~~~~~~~
+
+- Only the one-unit build (``COLUMN_UNITS`` = 1) was proved. The two-unit build was not
+  run.
+- The hold of the macro output between accesses is taken from the macro's model and is
+  not proved.
+- The ``llr`` of the two copies are not compared before the first use after the start,
+  nor in other cycles without ``unit_valid``. The column unit is a pipeline without
+  enables whose results travel with their valid bit, so a value taken in such a cycle
+  reaches no valid result. That was read in the RTL and is not proved.
+- The proofs are on the RTL. Sign-off's mutants are RTL changes too, so no netlist is
+  involved.
 
 Branches
 --------
@@ -1149,10 +1257,87 @@ first-iteration vectors alone it fails with all three counts at 0. Whether the w
 decoder reaches these sums from a channel input is not known. The top-level bench never
 did.
 
-The unsorted branch of ``sorted_by_rel`` is reached only by an old copy out of order.
-Every old copy that a column of a later iteration reads was written by the merge during
-the previous iteration, because the first slot of every iteration merges every check
-from the empty copy (section Slot schedule). The merge keeps the order by the proof
-above, and ``smallest_four`` ranks its entries by (deviation, element). That schedule
-argument is not proved, and the unit bench checks ``smallest_four``'s output against
-the model only.
+Copy order
+----------
+
+The unsorted branch of ``sorted_by_rel`` is reached only by an old copy out of rel order.
+After a reset no legal input produces such a copy. The proof joins the proofs in the table
+below by induction over cycles, and every assumption that one of them makes is a property
+that another one proves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 30 28
+
+   * - Proof
+     - Scope
+     - Proves
+     - Assumes
+   * - ``kept_order``
+     - ``smallest_four``, combinational, every input
+     - The four kept entries ascend strictly by (rel, elem).
+     - Nothing.
+   * - ``entry_route``
+     - ``column_unit`` and ``check_crossbar``, any start state, free inputs
+     - Six cycles after any start and later, the merge entries of every bank ascend by
+       (rel, elem).
+     - ``smallest_four`` gives four entries in ascending (rel, elem) order.
+   * - ``summary_order``
+     - one ``check_bank``, any state
+     - The merged copy ascends by (rel, slot, elem).
+     - Merge input sorted by (rel, slot, elem), merge entries by (rel, elem), slot below
+       18.
+   * - ``copy_history``
+     - ``sequencer`` and four ``check_bank``, reset first, then free inputs and resets
+     - An old-copy read hits a written word. A merge that takes neither the empty copy
+       nor W's data merges a written word or forwarded W data. The slot is below 18.
+     - Nothing beyond the reset.
+   * - ``old_route``
+     - ``sequencer`` and ``check_crossbar``, reset first, then free inputs and resets
+     - A column that is not in a first iteration takes, for each port, the old copy of an
+       old-copy read of that port's bank three cycles earlier.
+     - Nothing beyond the reset.
+
+``kept_order`` is split into steps because no solver decided the order of
+``smallest_four`` as one property. Its miter has one output for each ordered pair of
+elements (a key ahead of another has the lower rank), then one for each of the ranks 0 to
+3 (some element holds it), and last the order of the kept entries. Each output is solved
+alone by ABC's dsat, and each step is conditioned on the outputs of the steps before it.
+The pair step took 64 s, the ranks 3 s to 65 s each, and the last step 8 s, in the
+run of section Survivor 96.
+
+In ``copy_history`` the macros are abstract, and their read data is free. The table,
+LIMIT, the codeword and enable handshakes, the output space and the write-back syndromes
+are free in every cycle, so every verdict, kill and stall that the sequencer can produce
+is covered. One check address is followed, a free constant, so the proof holds for every
+address. For each macro of each bank a flag records that the macro has been written at
+that address since the last reset. The proof also asserts invariants of the sequencer's
+plans, of the block rows loaded for the slot and of where the followed check stands in
+the slot's schedule, so that the whole set is inductive over 18 cycles. ``copy_history``
+and ``old_route`` run on Z3, because Yices stops on these models with a solver error.
+
+The induction claims that, after a reset, every merge of a valid column gives a copy
+sorted by (rel, slot, elem), and that every macro word written since the reset holds
+such a copy. A valid merge comes at least 13 cycles after a reset, because reset clears the bank's
+column valids, so ``entry_route`` gives its merge entries in order, and ``copy_history`` gives its slot below 18. Its merge
+input is the empty copy, W's data (the merge of a valid column in the cycle before), or
+the carried copy. By ``copy_history``, the carried copy holds either a written word or
+forwarded W data. ``summary_order`` then gives the merged copy in order. Its proof starts
+from any bank state, so it holds for any single cycle whose inputs meet its assumptions.
+Every write is W's data, which completes the induction. By ``copy_history``, a column of
+a later iteration reads its old copies from written words, and by ``old_route`` it takes
+them unchanged. A copy sorted by (rel, slot, elem) is sorted by rel, so ``sorted_by_rel``
+returns 1.
+
+The following is not covered by the proofs:
+
+* The macro is taken to return, at the end of its read cycle, the word as written before
+  that edge, and the bank registers it in the next cycle (section Summary forwarding).
+  The proofs use an abstract macro and do not check this read timing.
+* The proofs run with ``COLUMN_UNITS`` = 1, the value in ``ldpc_pkg``. The schedule with
+  two units is not proved.
+* Before the first reset no claim is made. ``copy_order`` itself is disabled in reset.
+* No proof covers the whole decoder. The five proofs are joined by the argument above,
+  which is not machine-checked.
+
+The unit bench still drives copies sorted by rel only, as the merge writes them.

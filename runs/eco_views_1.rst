@@ -1,6 +1,6 @@
-======================================================
+=======================================================
 Release 1.1 views on sign-off's extraction: eco_views_1
-======================================================
+=======================================================
 
 The view check failed on the ECO layout of run eco_signoff_1: the hand-off views read the
 worst setup at SS 32.3 ps (func) and 38.1 ps (shift) below sign-off, beyond the check's
