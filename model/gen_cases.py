@@ -85,6 +85,47 @@ def shows(code, llr12, limit, decide):
     return status != status_faulty or np.any(z[:m.PAYLOAD_SYMBOLS] != z_faulty[:m.PAYLOAD_SYMBOLS])
 
 
+# The four smallest deviations of port 1 with one compare of element a against a later
+# element b reading bit 4 of a as 0. Ranks come from the pairwise compares as in the
+# sort itself, so a misread compare can leave one rank empty and give another two entries.
+def faulty_deviations(a, b):
+    def deviations(q, z, h):
+        rows = np.arange(len(z))
+        base = q[rows, z]
+        dev = np.maximum(0, q[rows[:, None], z[:, None] ^ m.DEVIATIONS[None, :]] - base[:, None])
+        by_elem = np.zeros((len(z), 16), dtype=np.int64)
+        by_elem[rows[:, None], m.MUL[h[:, None], m.DEVIATIONS[None, :]]] = dev
+        index = np.arange(16)
+        ahead = (by_elem[:, :, None] * 16 + index[None, :, None]) < (by_elem[:, None, :] * 16 + index[None, None, :])
+        ahead[:, a, b] = (by_elem[:, a] & 15) <= by_elem[:, b]
+        ahead[:, 0, :] = False
+        rank = ahead.sum(axis=1)
+        packed = np.zeros(len(z), dtype=np.int64)
+        for k in range(4):
+            entry = np.bitwise_or.reduce(np.where(rank[:, 1:] == k, (index[1:] << 5) | by_elem[:, 1:], 0), axis=1)
+            packed |= entry << (9 * k)
+        return packed
+    return deviations
+
+
+def shows_deviations(code, llr12, limit, faulty):
+    right = m._deviations
+    calls = [0]
+
+    # each column update takes port 0, then port 1
+    def port_deviations(q, z, h):
+        calls[0] += 1
+        return faulty(q, z, h) if calls[0] % 2 == 0 else right(q, z, h)
+
+    z, status = m.decode(code, llr12, limit)
+    m._deviations = port_deviations
+    try:
+        z_faulty, status_faulty = m.decode(code, llr12, limit)
+    finally:
+        m._deviations = right
+    return status != status_faulty or np.any(z[:m.PAYLOAD_SYMBOLS] != z_faulty[:m.PAYLOAD_SYMBOLS])
+
+
 # tables
 
 def hazard_shifts(start, steps):
@@ -289,6 +330,22 @@ def main():
     write_case("extremes", limit, [main_code], codewords)
     print("  compares never shown: %s" % sorted(missed))
     print("  highest app and outgoing sums: %d %d %d" % tuple(peaks))
+
+    # channel LLRs at twice the usual scale near the waterfall, whose deviations pass 15 as
+    # decoding converges, that decode differently if the four-smallest sort of port 1 misreads
+    # bit 4 of element 2 in its compare with element 4
+    rng = np.random.default_rng(209)
+    limit = 10
+    codewords = []
+    for trial in range(300):
+        if len(codewords) == 3:
+            break
+        symbols = main_code.encode(rng.integers(0, 16, m.PAYLOAD_SYMBOLS))
+        llr12 = m.channel(symbols, m.sigma_from_ebn0(4.5 + 0.25 * (trial % 3)), rng, scale=2 * m.LLR_SCALE)
+        if shows_deviations(main_code, llr12, limit, faulty_deviations(2, 4)):
+            codewords.append(llr12)
+    write_case("deviations", limit, [main_code], codewords)
+    print("  draws: %d" % trial)
 
 
 if __name__ == "__main__":
