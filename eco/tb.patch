@@ -812,7 +812,7 @@
      end
      power_on();
      case (test)
-@@ -1907,11 +2507,17 @@
+@@ -1907,11 +2507,18 @@
          run_simple("ties");
          run_simple("extremes");
        end
@@ -820,6 +820,7 @@
 +        run_simple("hazard");
 +        run_simple("ties");
 +        run_simple("extremes");
++        run_simple("deviations");
 +      end
        "core_reset": run_core_reset();
        "fabric_reset": run_fabric_reset();
