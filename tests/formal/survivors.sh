@@ -1,0 +1,64 @@
+#!/bin/sh
+# Proofs that release 1.1's survivors of the mutant draws with seeds 2, 3 and 4 change no
+# output, run from the project root. Every task must end as its .sby file expects.
+set -u
+
+out=build/formal
+seconds=${PROOF_SECONDS:-1200}
+status=0
+
+# edit TASK FILE SED_EXPRESSION SUFFIX: a copy of the frozen file with one line changed, and the
+# module renamed when SUFFIX is given
+edit() {
+  mkdir -p "$out/$1"
+  result="$out/$1/$(basename "$2" .sv)$4.sv"
+  sed -e "s/^module \([a-z_]*\)$/module \1$4/" -e "$3" "$2" > "$result"
+  changed=$(diff "$2" "$result" | grep -c '^>')
+  expected=$([ -n "$4" ] && echo 2 || echo 1)
+  if [ "$changed" -ne "$expected" ]; then
+    echo "$result: expected $expected changed lines, got $changed"
+    exit 1
+  fi
+}
+
+# Seed 2 survivor 1 (the decode flag of stage 5 stuck at 1) changes the failing count only in
+# cycles where stage 14 holds no decoded column, so it needs no bank syndrome then. The control
+# drops the decode flag at offset 5, which the banks still write back.
+edit decode_flag_control rtl/sequencer.sv 's/      iss\.decode <= go \&\& !cur\.output_pass;/      iss.decode <= go \&\& !cur.output_pass \&\& t != 6'"'"'d5;/' ""
+
+# Seed 3 survivor 92 (the hold of in_use stuck at 1) sets in_use whenever the sequencer is busy,
+# so it needs the sequencer busy without in_use only in a take. The control sets in_use only
+# on a take while in_use is already set.
+edit in_use_idle_control rtl/sequencer.sv 's/      if (cw_take) begin/      if (cw_take \&\& in_use) begin/' ""
+
+# seed 2 survivor 16, the route condition of port 1 and bank 3 stuck at 1 for the syndrome term,
+# and the syndrome term of bank 3 inverted in bit 0 as its control
+edit syndrome_route rtl/check_crossbar.sv '71s/^        end$/        end else if (p == 1 \&\& b == 3) merge_syn[b] <= port_syn[p];/' _mutant
+edit syndrome_route_control rtl/check_crossbar.sv '70s/merge_syn\[b\] <= port_syn\[p\];/merge_syn[b] <= port_syn[p] ^ 4'"'"'(b == 3);/' _mutant
+
+# seed 4 survivor 25, bit 1 of port 0's route stuck at 0 in its compare with bank 3, and the same
+# for port 1 as its control
+edit port0_row rtl/check_crossbar.sv 's/        if (unit_tag_out\[2\*p +: 2\] == 2'"'"'(b)) begin/        if ((p == 0 \&\& b == 3 ? {1'"'"'b0, unit_tag_out[0]} : unit_tag_out[2*p +: 2]) == 2'"'"'(b)) begin/' _mutant
+edit port0_row_control rtl/check_crossbar.sv 's/        if (unit_tag_out\[2\*p +: 2\] == 2'"'"'(b)) begin/        if ((p == 1 \&\& b == 3 ? {1'"'"'b0, unit_tag_out[2]} : unit_tag_out[2*p +: 2]) == 2'"'"'(b)) begin/' _mutant
+
+# prove SBY TASK
+prove() {
+  dir=$(realpath "$out")/$(basename "$1" .sby)_$2
+  rm -rf "$dir"
+  start=$(date +%s)
+  (cd tests/formal && timeout "$seconds" sby -f "$(basename "$1")" -d "$dir" "$2") > "$dir.log" 2>&1
+  code=$?
+  result=$(grep -o 'DONE ([A-Z]*' "$dir.log" | tail -1 | cut -c7-)
+  echo "$(basename "$1" .sby) $2: ${result:-no result} after $(( $(date +%s) - start )) s, exit $code"
+  [ "$code" -eq 0 ] || status=1
+}
+
+for task in ${PROOF_TASKS:-decode_flag_control in_use_idle_control port0_row_control syndrome_route_control \
+                          decode_flag in_use_idle port0_row syndrome_route}; do
+  case $task in
+    decode_flag* | in_use_idle*) prove tests/formal/sequencer_invariants.sby "$task" ;;
+    *) prove tests/formal/crossbar_miter.sby "$task" ;;
+  esac
+done
+
+exit $status
