@@ -354,10 +354,11 @@ eco-frozen-check: $(ECO_LAYOUT)/8_eco_finish.odb
 # faults for the sign-off, last so that none of their targets becomes the default
 include tools/faults.mk
 
-# proofs of release 1.0's unreached logic (survivor 96 and the copy order of line 265), outside CI
+# proofs of the unreached logic and the equivalent mutants of releases 1.0 and 1.1, outside CI
 PROOF_SECONDS ?= 1200
 .PHONY: proofs
 
 proofs:
 	@status=0; PROOF_SECONDS=$(PROOF_SECONDS) sh tests/formal/run.sh || status=1; \
-	  PROOF_SECONDS=$(PROOF_SECONDS) sh tests/formal/run_order.sh || status=1; exit $$status
+	  PROOF_SECONDS=$(PROOF_SECONDS) sh tests/formal/run_order.sh || status=1; \
+	  PROOF_SECONDS=$(PROOF_SECONDS) sh tests/formal/survivors.sh || status=1; exit $$status
