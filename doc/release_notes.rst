@@ -48,8 +48,14 @@ Known limits of release 1.1, beside those of release 1.0:
   as the read rule requires, so software must put one transfer between them.
 - The fabric clock's latency spreads 12 ps more than in release 1.0, and worst hold at FF
   is +2.7 ps (release 1.0: +3.9 ps).
-- Mutants drawn with seeds 2, 3 and 4 leave survivors in release 1.0's logic (run record
-  eco_signoff_1). None lies in the new logic, and none has a better test yet.
+- Mutants drawn with seeds 2, 3 and 4 left eight survivors in release 1.0's logic and
+  none in the new logic. The vectors run now also decodes the case ``deviations``, which
+  catches one of them. Four are proved to change no output, and three are reasoned only
+  (specification, section Survivors of other draws).
+- Release 1.0's survivor 96 and its twin are proved invisible to the column unit, and the
+  unsorted branch of ``column_unit.sv`` line 265 unreachable after reset, by ``make
+  proofs`` for the one-unit build (specification, section Unreached logic of release
+  1.0).
 
 Release 1.0
 ===========
@@ -105,9 +111,9 @@ Known limits
   50,000 cells. The estimate, not the design, is taken as wrong (specification, section
   Sizing).
 - One control mutant survives the testbench: the channel word register's load flag
-  inverted, which loads the word a cycle late. The word is read two cycles after its
-  fetch at the earliest, so the ports cannot show the difference. This is reasoned, not
-  proved.
+  inverted, which loads the word in every cycle that does not follow a fetch. The word
+  is read two cycles after its fetch at the earliest, so the ports cannot show the
+  difference. This was reasoned, not proved, at release 1.0 (proved with release 1.1).
 - The outgoing sums of the column unit and the missing element of the extra column never
   saturate at 31 in a test vector, so those branches are not covered.
 - The network region's congestion, 0.93% of its tiles above 90% of capacity, is close to

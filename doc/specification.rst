@@ -1341,3 +1341,42 @@ The following is not covered by the proofs:
   which is not machine-checked.
 
 The unit bench still drives copies sorted by rel only, as the merge writes them.
+
+Survivors of other draws
+------------------------
+
+Sign-off's mutants check draws its mutants by seed. On release 1.1, seeds 2, 3 and 4 left
+eight survivors in release 1.0's logic beside the twin above. One changes the decoded
+output and is caught by the case ``deviations`` of the vectors run. Four are proved to
+change no output by ``tests/formal/survivors.sh`` (SBY, abc pdr, from a start of zeros
+with the shortest reset), each beside a control that fails. The proof of survivors 1 and 92
+is of an invariant of the release sequencer, and the step from it to the mutant is read in
+the RTL. The run record of the seed draws gives the figures.
+
+======  ========  ===============================================  =========================
+Seed    Survivor  Mutant                                           Result
+======  ========  ===============================================  =========================
+2       1         ``sequencer.sv`` line 440, stage 5's decode      proved (``decode_flag``)
+                  flag stuck at 1
+2       7         ``smallest_four.sv`` line 16, bit 4 of element   caught (``deviations``)
+                  2 read as 0 against element 4
+2       16        ``check_crossbar.sv`` line 68, port 1 to bank 3  proved (``syndrome_route``)
+                  always taken for the syndrome term
+2       23        ``sequencer.sv`` line 420, ``output_pass``       argued
+                  ignored in ``bank_valid``
+2       98        ``check_bank.sv`` line 62, bank 3 macro 1        argued
+                  written in the kill cycle
+3       92        ``sequencer.sv`` line 329, hold of ``in_use``    proved (``in_use_idle``)
+                  stuck at 1
+3       100       ``sync_bit.sv`` line 13, the done synchronizer   argued
+                  kept out of the fabric reset
+4       25        ``check_crossbar.sv`` line 68, bit 1 of port     proved (``port0_row``)
+                  0's route read as 0
+======  ========  ===============================================  =========================
+
+Survivors 23 and 98 write junk only into a copy that the next codeword overwrites before
+any column reads it, because the first slot of every iteration writes every check.
+Survivor 100 lets a done event that arrives early in a fabric reset be lost rather than
+counted, which the interface leaves open for a status beat sent while fab_rst_n is low.
+These three are reasoned and not proved or simulated.
+
