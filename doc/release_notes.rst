@@ -20,10 +20,13 @@ tree's cells are those of release 1.0.
      - ``eco/rtl.patch`` (register block only) and ``eco/tb.patch``, applied by make to a
        copy in ``build/eco/src``. 163 registers change, 65 of them new. 1,172 cells added,
        844 removed, none moved or resized among release 1.0's cells
+   * - Release commit
+     - 7df547c. ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of it signs
+       off release 1.0 and then the ECO, with every fault planted (run release_1_1)
    * - Sign-off
-     - SIGNOFF PASS of ``signoff/ldpc_decoder_eco.toml`` in run eco_signoff_1, with the
-       frozen check against release 1.0's routed layout and the ECO's targets met. The
-       project's own checks pass on the ECO layout
+     - SIGNOFF PASS of ``signoff/ldpc_decoder_eco.toml`` in runs eco_signoff_1 and
+       release_1_1, with the frozen check against release 1.0's routed layout and the
+       ECO's targets met. The project's own checks pass on the ECO layout
    * - Committed views
      - ``views/1.1/ldpc_decoder.lef``, ``views/1.1/ldpc_decoder.slow.lib`` and
        ``views/1.1/ldpc_decoder.fast.lib``, checked by the ECO's sign-off
@@ -34,10 +37,6 @@ tree's cells are those of release 1.0.
 
 Known limits of release 1.1, beside those of release 1.0:
 
-- Release 1.1 has had no release run. ``make signoff SIGNOFF_FLAGS=--release`` from a
-  clean checkout, which signs off release 1.0 and then the ECO with every fault planted,
-  was not run, so the ECO's fault (an increment dropped on the sample edge) has been
-  tried only by hand in a copy of the project, where the sample run caught it.
 - Release 1.0's hand-off SPEF, from the layout flow's own extraction, holds about 12%
   more wire capacitance than sign-off's. Release 1.0's views stay as released, and the
   views of release 1.1 replace them.
