@@ -1,0 +1,100 @@
+#!/bin/sh
+# Runs the done-counter reset bench in Verilator from the project root, on the patched RTL
+# (make eco-src first), on a copy whose done synchronizer output is not reset, and on a
+# control whose fabric reset leaves DONE_COUNT, which must fail.
+set -u
+
+src=build/eco/src
+out=build/resets
+status=0
+mkdir -p "$out"
+
+if [ ! -f "$src/applied" ]; then
+  echo "$src is missing, run make eco-src"
+  exit 1
+fi
+
+files="ldpc_pkg sync_bit reset_sync clock_gate sram_64x64_1r1w sram_256x128 ahb_regs channel_loader channel_buffer
+       symbol_select intrinsic extra_column field_permute argmin16 smallest_four column_unit check_bank check_crossbar
+       decision_store output_formatter sequencer ldpc_decoder"
+
+# copy NAME: the patched RTL under $out/NAME
+copy() {
+  rm -rf "$out/$1"
+  mkdir -p "$out/$1"
+  for f in $files; do
+    cp "$src/rtl/$f.sv" "$out/$1/"
+  done
+}
+
+# change NAME FILE SED_EXPRESSION: exactly one line of the copy must change
+change() {
+  sed -e "$3" "$src/rtl/$2" > "$out/$1/$2"
+  changed=$(diff "$src/rtl/$2" "$out/$1/$2" | grep -c '^>')
+  if [ "$changed" -ne 1 ]; then
+    echo "$1: expected one line of $2 changed, got $changed"
+    exit 1
+  fi
+}
+
+# build NAME [extra files]
+build() {
+  name=$1
+  shift
+  list=""
+  for f in $files; do
+    list="$list $out/$name/$f.sv"
+  done
+  verilator --binary --timing --timescale 1ns/1ps -j 1 -O1 -Wno-fatal -Wno-lint -Wno-style --top-module done_reset_tb \
+    -Mdir "$out/$name/obj" $list "$@" tb/models/fakeregfile_64x64.v tb/models/fakeram_256x128.v \
+    tb/models/ICGx1_ASAP7_75t_L.sv tests/resets/done_reset_tb.sv > "$out/$name.build.log" 2>&1 \
+    || { echo "$name: build failed, see $out/$name.build.log"; exit 1; }
+}
+
+# run NAME EXPECT PHASE
+run() {
+  log=$out/$1.phase_$3.log
+  "$out/$1/obj/Vdone_reset_tb" +phase_ps="$3" > "$log" 2>&1
+  if grep -q '^BENCH PASS' "$log" && ! grep -q '^BENCH FAIL' "$log"; then
+    result=pass
+  else
+    result=fail
+  fi
+  echo "$1 phase $3 ps: $result, expected $2"
+  [ "$result" = "$2" ] || status=1
+}
+
+copy release
+build release
+
+# seed 3 survivor 100: u_regs.u_done_sync.q loads meta in reset as well
+copy done_sync
+change done_sync ahb_regs.sv 's/^  sync_bit #(.RESET_VALUE(1.b1)) u_done_sync ($/  sync_bit_done #(.RESET_VALUE(1'"'"'b1)) u_done_sync (/'
+sed -e 's/^module sync_bit #($/module sync_bit_done #(/' -e 's/^      q <= RESET_VALUE;$/      q <= meta;/' \
+  "$src/rtl/sync_bit.sv" > "$out/done_sync/sync_bit_done.sv"
+[ "$(diff "$src/rtl/sync_bit.sv" "$out/done_sync/sync_bit_done.sv" | grep -c '^>')" -eq 2 ] \
+  || { echo "done_sync: sync_bit_done.sv not made"; exit 1; }
+build done_sync "$out/done_sync/sync_bit_done.sv"
+
+copy kept_count
+change kept_count ahb_regs.sv "s/^      done_count <= '0;$/      done_count <= done_count;/"
+build kept_count
+
+for phase in 717 1333 2101; do
+  run release pass "$phase"
+  run done_sync pass "$phase"
+  run kept_count fail "$phase"
+done
+
+# counts that differ between the patched RTL and the mutant, offset by offset
+for phase in 717 1333 2101; do
+  grep '^offset' "$out/release.phase_$phase.log" > "$out/release.counts"
+  grep '^offset' "$out/done_sync.phase_$phase.log" > "$out/done_sync.counts"
+  if [ ! -s "$out/release.counts" ]; then
+    echo "phase $phase ps: no counts from the release run"
+    status=1
+  fi
+  diff "$out/release.counts" "$out/done_sync.counts" | grep '^>' | sed "s/^> /done_sync phase $phase ps: /"
+done
+
+exit $status
