@@ -41,6 +41,15 @@ edit syndrome_route_control rtl/check_crossbar.sv '70s/merge_syn\[b\] <= port_sy
 edit port0_row rtl/check_crossbar.sv 's/        if (unit_tag_out\[2\*p +: 2\] == 2'"'"'(b)) begin/        if ((p == 0 \&\& b == 3 ? {1'"'"'b0, unit_tag_out[0]} : unit_tag_out[2*p +: 2]) == 2'"'"'(b)) begin/' _mutant
 edit port0_row_control rtl/check_crossbar.sv 's/        if (unit_tag_out\[2\*p +: 2\] == 2'"'"'(b)) begin/        if ((p == 1 \&\& b == 3 ? {1'"'"'b0, unit_tag_out[2]} : unit_tag_out[2*p +: 2]) == 2'"'"'(b)) begin/' _mutant
 
+# Seed 2 survivor 23 (the output-only pass reads the banks) and survivor 98 (a write in the kill
+# cycle, taken here in every bank and both macros) add writes that no decoding column reads. The
+# controls leave out the bank read of the column at t = 5, or the write of check address 5, so that
+# a later slot reads a word not written since the codeword started.
+edit output_pass rtl/sequencer.sv 's/            if (row\[u\]\[i\] == 2'"'"'(b) \&\& go \&\& !cur\.output_pass) begin/            if (row[u][i] == 2'"'"'(b) \&\& go) begin/' ""
+edit output_pass_control rtl/sequencer.sv 's/            if (row\[u\]\[i\] == 2'"'"'(b) \&\& go \&\& !cur\.output_pass) begin/            if (row[u][i] == 2'"'"'(b) \&\& go \&\& !cur.output_pass \&\& t != 6'"'"'d5) begin/' ""
+edit kill_write rtl/check_bank.sv 's/      \.write_valid(wb_valid \&\& !kill \&\& wb_sel == 1'"'"'(m)),/      .write_valid(wb_valid \&\& wb_sel == 1'"'"'(m)),/' ""
+edit kill_write_control rtl/check_bank.sv 's/      \.write_valid(wb_valid \&\& !kill \&\& wb_sel == 1'"'"'(m)),/      .write_valid(wb_valid \&\& !kill \&\& wb_sel == 1'"'"'(m) \&\& wb_addr != 6'"'"'d5),/' ""
+
 # prove SBY TASK
 prove() {
   dir=$(realpath "$out")/$(basename "$1" .sby)_$2
@@ -54,9 +63,11 @@ prove() {
 }
 
 for task in ${PROOF_TASKS:-decode_flag_control in_use_idle_control port0_row_control syndrome_route_control \
-                          decode_flag in_use_idle port0_row syndrome_route}; do
+                          output_pass_control kill_write_control \
+                          decode_flag in_use_idle port0_row syndrome_route output_pass kill_write}; do
   case $task in
     decode_flag* | in_use_idle*) prove tests/formal/sequencer_invariants.sby "$task" ;;
+    output_pass* | kill_write*) prove tests/formal/fresh_copies.sby "$task" ;;
     *) prove tests/formal/crossbar_miter.sby "$task" ;;
   esac
 done
