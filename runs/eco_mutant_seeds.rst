@@ -7,9 +7,9 @@ signoff/ldpc_decoder_eco.toml --only mutants --seed N``) with seeds 2, 3 and 4, 
 default draw. Apart from ``channel_buffer.sv`` line 37 (``fetched`` inverted or stuck at 1),
 which the proof of release 1.0's survivor 96 covers, eight mutants survived. Each was worked
 through from the RTL to the ports. One changes the decoder's output and now has a test.
-Four were proved to change no output, two more change no output for a reason that the
-proofs do not reach, and one changes the counters only where the interface leaves the count
-open.
+Four were proved to change no output. Two more were proved to write only bank words that no
+decoding column reads, and the rest of their case is read off the RTL. One changes the done
+count only where the interface leaves the count open, which a directed bench shows.
 
 Survivors
 =========
@@ -39,11 +39,11 @@ Survivors
    * - 2
      - 23
      - ``sequencer.sv`` line 420, ``cur.output_pass`` read as 0 in ``bank_valid``
-     - Equivalent by the schedule, not proved
+     - Proved to write only words that no decoding column reads (``output_pass``)
    * - 2
      - 98
      - ``check_bank.sv`` line 62, bank 3 macro 1 written in the kill cycle
-     - Equivalent by the schedule, not proved
+     - Proved to write only words that no decoding column reads (``kill_write``)
    * - 3
      - 92
      - ``sequencer.sv`` line 329, the hold of ``in_use`` stuck at 1
@@ -51,7 +51,7 @@ Survivors
    * - 3
      - 100
      - ``sync_bit.sv`` line 13, reset of ``u_regs.u_done_sync.q`` lost
-     - Not visible outside the interface's open window
+     - Simulated: the count differs only inside the interface's open window
    * - 4
      - 25
      - ``check_crossbar.sv`` line 68, bit 1 of port 0's route read as 0 in its compare
@@ -89,8 +89,8 @@ The sign-off run with seed 2 on the new testbench catches it in the same run.
 Proofs
 ======
 
-``sh tests/formal/survivors.sh`` runs the proofs (SBY, Yosys with read_slang, abc pdr) from
-a start of zeros, with the core reset low for the first four cycles. Each task has a
+``sh tests/formal/survivors.sh`` runs the proofs (SBY, Yosys with read_slang, abc pdr, and
+k-induction on Z3 for ``fresh_copies``) from a start of zeros, with the core reset low for the first four cycles. Each task has a
 control, a copy changed on one line at the same place so that the property fails, and the
 control must fail. Copies are written into ``build/formal`` by the script.
 
@@ -125,30 +125,99 @@ Task                  Survivor    Result    Time    Control
 ``in_use_idle``       92          proved    6 s     fails, 2 s
 ``port0_row``         25          proved    8 s     fails, 17 s
 ``syndrome_route``    16          proved    8 s     fails, 11 s
+``output_pass``       23          proved    375 s   fails, 17 s
+``kill_write``        98          proved    254 s   fails, 165 s
 ====================  ==========  ========  ======  ============
 
-Reasons for the other three
-===========================
+The two new rows come from one run of ``sh tests/formal/survivors.sh`` with
+``PROOF_TASKS`` set to those tasks and their controls, two tasks at a time on a shared
+machine.
+
+Survivors 23 and 98
+===================
 
 Survivor 23 lets the output-only pass read the banks, so its columns are merged and
-written back into the copy being built, with entries that the column unit marks invalid.
-The pass does not count failing checks, and its write-backs go to the macro of its own
-``build_sel``. The next codeword toggles ``build_sel`` at its start, so no forwarding
-compare matches those writes. Its first iteration does not use the old copy, and the first
-slot of each iteration writes every check of every bank before a later slot reads it. Every
-copy that a column uses is therefore written by the codeword itself.
+written back into the copy of its own ``build_sel``, with entries that the column unit
+marks invalid. Survivor 98 adds, in bank 3 macro 1, the write that the kill cycle
+suppresses. Neither changes the sequencer, and neither write is of a decoding column.
 
-Survivor 98 adds the write that the kill cycle suppresses in one macro. The killed column
-belongs to the speculative iteration, and no column reads until the next codeword starts,
-whose first slots overwrite the copy for the same reason.
+``fresh_copies.sby`` proves on each mutated copy, with the sequencer, the four banks and
+abstract macros as in ``copy_history``, that no decoding column reads such a write. One
+check address is followed, a free constant. For each macro a flag is set by the write-back
+of a decoding column that is not killed, cleared by any other write to that word, and
+cleared one cycle after a codeword's first slot of iteration 1 is loaded (a cycle late, so
+that the last column of the codeword before still reads its own words). The proof asserts
+that every old-copy read of a decoding column with ``bank_old`` set hits a flagged word,
+and that every merge of a decoding column that does not take the empty copy takes a
+flagged word or the write-back of a decoding column, through the carried copy, the two
+early forwards or W's data. Beside these it asserts that every bank column is the
+sequencer's column of the same stage, and that a column that does not decode builds into
+the sequencer's copy while no codeword decodes, or into the other copy during the next
+codeword's first iteration. With the invariants of ``copy_history`` and a few more on the
+plans (a running plan is valid, a new codeword follows only a last iteration, no kill
+falls in a first iteration, a non-last iteration is below LIMIT and not 0), the set is
+inductive over 18 cycles on Z3. The assertions on the written words are not made in a kill
+cycle, because the kill drops the speculative columns that would have written them.
 
-Survivor 100 keeps ``u_done_sync.q`` out of the fabric reset for one fabric cycle: the first
-edge in reset loads ``meta`` instead of 1, and the second loads 1 as before. The fabric's
-own counting is held in reset meanwhile. The core sees the done acknowledge rise one fabric
-cycle later, so a done event in the first cycles of a fabric reset may be raised and lost
-instead of waiting for the reset to end and being counted. The interface leaves a codeword
-whose status beat is sent while fab_rst_n is low uncounted or counted, so no test that
-follows the interface can tell the two apart.
+``kill_write`` takes the write in the kill cycle in every bank and both macros, which adds
+writes to the one of the mutant. A read that no such write reaches in this copy is reached
+by none in the mutant, since both have the same decoded writes. The controls end on
+``first_held``, the assertion that a word is written once the first slot's column has
+passed: ``output_pass_control`` leaves out the bank read of the column at t = 5 (step 15),
+and ``kill_write_control`` the write of check address 5 (step 25). Both are visible
+changes, since that check then misses a column's entries in every slot.
+
+The step from the proof to the outputs is read off the RTL:
+
+- The banks reach the rest of the decoder only through ``old_copy`` and
+  ``syndrome_nonzero``. The sequencer reads ``wb_nonzero`` only in cycles whose stage 14
+  holds a decoding column, and by the alignment above a write-back in such a cycle is that
+  column's. Every word that a decoding column uses was last written by a decoding column,
+  and those writes are the same in both designs, so by induction over the cycles every
+  decoding column merges, writes and counts alike.
+- Survivor 98 also gives the next codeword's first iteration other old copies. The column
+  unit forces the extra column and the offsets to zero in a first iteration, so the old
+  copy is not used.
+- Survivor 23 gives the output-only pass's columns other old copies, so the decisions that
+  they push into the decision store differ. The pass pops only decisions pushed before it,
+  and the next codeword's first iteration, which takes no old decision and pops nothing,
+  pushes them out unsent (section Output-only pass of the specification). A core reset
+  clears the sequencer, and the first codeword after it pops nothing either.
+
+Survivor 100
+============
+
+The mutant lets ``u_done_sync.q`` load ``meta`` on the first fabric edge of a reset
+instead of 1, and from the second edge it holds 1 as before. In the release the core sees
+the done acknowledge rise after the first fabric edge of the reset and keeps a status
+beat sent from then on pending until the reset ends, when it is counted. In the mutant the
+acknowledge rises one fabric cycle later, so a beat sent in that cycle is raised at once,
+acknowledged by the reset value and lost.
+
+``tests/resets/done_reset_tb.sv`` holds the status beat of a codeword (LIMIT 1, case
+``lownoise``) with dec_ready low and sends it at offsets of -8 to 40 core cycles from the
+fall of a fabric reset six fabric cycles long, then reads DONE_COUNT and FAIL_COUNT. It
+fails when the count lies outside the interface's rule (section Resets): 0 for a beat
+before the fall, 0 or 1 in the open window up to three fabric cycles after the rise, 1
+later. ``sh tests/resets/run.sh`` (after ``make eco-src``) runs it at three fabric clock
+phases on the patched RTL, on a copy with the mutant (only ``u_done_sync`` changed), and on
+a control whose fabric reset keeps DONE_COUNT, which must fail. In all three phases the
+two designs differ at the same three offsets, all inside the open window::
+
+   offset 2: beat 2.360 ns after fab_rst_n fell, in the open window, DONE_COUNT 1 (mutant 0)
+   offset 3: beat 3.304 ns after fab_rst_n fell, in the open window, DONE_COUNT 1 (mutant 0)
+   offset 4: beat 4.248 ns after fab_rst_n fell, in the open window, DONE_COUNT 1 (mutant 0)
+
+All other offsets give the same counts in both, 0 for every beat up to 1.4 ns after the
+fall and 1 for every beat from 5.2 ns on, FAIL_COUNT is 0 throughout, and both designs pass. The control fails
+(``offset 3: DONE_COUNT 2, FAIL_COUNT 0, expected DONE_COUNT 0 to 1``). The ECO bench's
+runs core_reset, fabric_reset and reset_sweep, built as sign-off builds them, print the same
+lines on the patched RTL and on the mutant, and all pass.
+
+The interface leaves a codeword whose status beat is sent while fab_rst_n is low
+uncounted or counted, and no reset adds a count in either design, so the difference is
+one that the interface allows and no test can require. The bench is not part of the ECO
+bench, whose testbench is unchanged.
 
 Mutants figures
 ===============
@@ -178,8 +247,9 @@ unchanged, with mutants at 30/30 and 19/20 (survivor 96, ``fetched`` inverted).
 Not checked
 ===========
 
-Survivors 23 and 98 were not proved: the argument needs the contents of the check
-memories, which the abstract macros of the miters do not hold. No test was written for
-survivor 100, and its effect on the count was reasoned from the RTL, not simulated. The
-proofs start from zeros, as sign-off's own equivalence check does, and
-were not run from any start.
+For survivors 23 and 98 the step from ``fresh_copies`` to the outputs, above, is read off
+the RTL, not proved, and so is the decision store's part in survivor 23. The proofs use
+abstract macros with the read timing of section Summary forwarding, run with
+``COLUMN_UNITS`` = 1, start from zeros as sign-off's own equivalence check does, and were
+not run from any start. Survivor 100 was simulated at whole core cycles of offset and at
+three clock phases, and is answered against the interface's text, not proved.
