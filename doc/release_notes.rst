@@ -22,7 +22,9 @@ tree's cells are those of release 1.0.
        844 removed, none moved or resized among release 1.0's cells
    * - Release commit
      - 7df547c. ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of it signs
-       off release 1.0 and then the ECO, with every fault planted (run release_1_1)
+       off release 1.0 and then the ECO, with every fault planted (run release_1_1).
+       Later commits add run records, documents, proofs and the reset bench, and the
+       Makefile targets ``proofs`` and ``reset-bench``, none of which sign-off reads
    * - Sign-off
      - SIGNOFF PASS of ``signoff/ldpc_decoder_eco.toml`` in runs eco_signoff_1 and
        release_1_1, with the frozen check against release 1.0's routed layout and the
@@ -49,8 +51,10 @@ Known limits of release 1.1, beside those of release 1.0:
   is +2.7 ps (release 1.0: +3.9 ps).
 - Mutants drawn with seeds 2, 3 and 4 left eight survivors in release 1.0's logic and
   none in the new logic. The vectors run now also decodes the case ``deviations``, which
-  catches one of them. Four are proved to change no output, and three are reasoned only
-  (specification, section Survivors of other draws).
+  catches one of them. Four are proved to change no output, two to add only writes that
+  no decoding column reads, and one changes the done count only inside the window that
+  the interface leaves open around a fabric reset (specification, section Survivors of
+  other draws).
 - Release 1.0's survivor 96 and its twin are proved invisible to the column unit, and the
   unsorted branch of ``column_unit.sv`` line 265 unreachable after reset, by ``make
   proofs`` for the one-unit build (specification, section Unreached logic of release

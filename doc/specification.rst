@@ -1348,7 +1348,8 @@ Survivors of other draws
 Sign-off's mutants check draws its mutants by seed. On release 1.1, seeds 2, 3 and 4 left
 eight survivors in release 1.0's logic beside the twin above. One changes the decoded
 output and is caught by the case ``deviations`` of the vectors run. Four are proved to
-change no output by ``tests/formal/survivors.sh`` (SBY, abc pdr, from a start of zeros
+change no output, and two to add only writes that nothing reads, by
+``tests/formal/survivors.sh`` (SBY, abc pdr, from a start of zeros
 with the shortest reset), each beside a control that fails. The proof of survivors 1 and 92
 is of an invariant of the release sequencer, and the step from it to the mutant is read in
 the RTL. The run record of the seed draws gives the figures.
@@ -1362,21 +1363,34 @@ Seed    Survivor  Mutant                                           Result
                   2 read as 0 against element 4
 2       16        ``check_crossbar.sv`` line 68, port 1 to bank 3  proved (``syndrome_route``)
                   always taken for the syndrome term
-2       23        ``sequencer.sv`` line 420, ``output_pass``       argued
-                  ignored in ``bank_valid``
-2       98        ``check_bank.sv`` line 62, bank 3 macro 1        argued
-                  written in the kill cycle
+2       23        ``sequencer.sv`` line 420, ``output_pass``       writes unread, proved
+                  ignored in ``bank_valid``                        (``output_pass``)
+2       98        ``check_bank.sv`` line 62, bank 3 macro 1        writes unread, proved
+                  written in the kill cycle                        (``kill_write``)
 3       92        ``sequencer.sv`` line 329, hold of ``in_use``    proved (``in_use_idle``)
                   stuck at 1
-3       100       ``sync_bit.sv`` line 13, the done synchronizer   argued
-                  kept out of the fabric reset
+3       100       ``sync_bit.sv`` line 13, the done synchronizer   simulated, inside the
+                  kept out of the fabric reset                     interface's open window
 4       25        ``check_crossbar.sv`` line 68, bit 1 of port     proved (``port0_row``)
                   0's route read as 0
 ======  ========  ===============================================  =========================
 
-Survivors 23 and 98 write junk only into a copy that the next codeword overwrites before
-any column reads it, because the first slot of every iteration writes every check.
-Survivor 100 lets a done event that arrives early in a fabric reset be lost rather than
-counted, which the interface leaves open for a status beat sent while fab_rst_n is low.
-These three are reasoned and not proved or simulated.
+Survivors 23 and 98 add writes to the check memories, from the output-only pass and in
+the kill cycle. ``fresh_copies`` runs the scope of ``copy_history`` with a flag for each
+macro word, set by the write-back of a decoding column that is not killed and cleared by
+any other write and one cycle after a codeword's first slot is loaded. It proves that
+every old copy that a decoding column reads, and every copy that it merges, is a flagged
+word or a decoding column's write-back, so no decoding column sees the added writes. The
+step from there to the ports is read in the RTL: the banks reach the rest of the decoder
+only through the old copies and the syndrome flags, which are counted only for decoding
+columns, and the decisions that the output-only pass pushes are never sent.
+
+Survivor 100 keeps the done synchronizer out of the fabric reset. ``make reset-bench``
+(``tests/resets/run.sh``) sends a held status beat from 8 core cycles before to 40 after
+fab_rst_n falls, at three fabric clock phases, and checks DONE_COUNT against section
+Resets of the interface. The patched RTL and the mutant both pass, a control whose reset
+keeps DONE_COUNT fails, and the two designs differ only for beats sent 2.4 to 4.2 ns after
+fab_rst_n falls, where the release counts the codeword and the mutant does not. The
+interface leaves a beat sent while fab_rst_n is low counted or not, so no test that
+follows it can tell them apart. This is simulated at whole core cycles, not proved.
 
