@@ -46,17 +46,7 @@ copy rtl/sequencer.sv 's/unit_valid\[u\] = unit_decode\[2\];/unit_valid[u] = uni
 copy rtl/check_bank.sv 's/entry_key(copy\[ENTRY_W\*i +: ENTRY_W\]) < entry_key/entry_key(copy[ENTRY_W*i +: ENTRY_W]) > entry_key/' \
   "$out/control/check_bank_control.sv"
 
-# prove SBY TASK
-prove() {
-  dir=$(realpath "$out")/$(basename "$1" .sby)_$2
-  rm -rf "$dir"
-  start=$(date +%s)
-  (cd tests/formal && timeout "$seconds" sby -f "$(basename "$1")" -d "$dir" "$2") > "$dir.log" 2>&1
-  code=$?
-  result=$(grep -o 'DONE ([A-Z]*' "$dir.log" | tail -1 | cut -c7-)
-  echo "$(basename "$1" .sby) $2: ${result:-no result} after $(( $(date +%s) - start )) s, exit $code"
-  [ "$code" -eq 0 ] || status=1
-}
+. tests/formal/prove.sh
 
 prove tests/formal/summary_order.sby release
 prove tests/formal/summary_order.sby control

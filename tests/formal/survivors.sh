@@ -50,17 +50,7 @@ edit output_pass_control rtl/sequencer.sv 's/            if (row\[u\]\[i\] == 2'
 edit kill_write rtl/check_bank.sv 's/      \.write_valid(wb_valid \&\& !kill \&\& wb_sel == 1'"'"'(m)),/      .write_valid(wb_valid \&\& wb_sel == 1'"'"'(m)),/' ""
 edit kill_write_control rtl/check_bank.sv 's/      \.write_valid(wb_valid \&\& !kill \&\& wb_sel == 1'"'"'(m)),/      .write_valid(wb_valid \&\& !kill \&\& wb_sel == 1'"'"'(m) \&\& wb_addr != 6'"'"'d5),/' ""
 
-# prove SBY TASK
-prove() {
-  dir=$(realpath "$out")/$(basename "$1" .sby)_$2
-  rm -rf "$dir"
-  start=$(date +%s)
-  (cd tests/formal && timeout "$seconds" sby -f "$(basename "$1")" -d "$dir" "$2") > "$dir.log" 2>&1
-  code=$?
-  result=$(grep -o 'DONE ([A-Z]*' "$dir.log" | tail -1 | cut -c7-)
-  echo "$(basename "$1" .sby) $2: ${result:-no result} after $(( $(date +%s) - start )) s, exit $code"
-  [ "$code" -eq 0 ] || status=1
-}
+. tests/formal/prove.sh
 
 for task in ${PROOF_TASKS:-decode_flag_control in_use_idle_control port0_row_control syndrome_route_control \
                           output_pass_control kill_write_control \
