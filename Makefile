@@ -358,12 +358,12 @@ include tools/faults.mk
 PROOF_SECONDS ?= 1200
 .PHONY: proofs
 
-# the done counter around a fabric reset, on the patched RTL, on seed 3's survivor 100 and on a control, outside CI
-.PHONY: reset-bench
-reset-bench: $(ECO_SRC)/applied
-	sh tests/resets/run.sh
-
 proofs:
 	@status=0; PROOF_SECONDS=$(PROOF_SECONDS) sh tests/formal/run.sh || status=1; \
 	  PROOF_SECONDS=$(PROOF_SECONDS) sh tests/formal/run_order.sh || status=1; \
 	  PROOF_SECONDS=$(PROOF_SECONDS) sh tests/formal/survivors.sh || status=1; exit $$status
+
+# the done counter around a fabric reset, on the patched RTL, on seed 3's survivor 100 and on a control, outside CI
+.PHONY: reset-bench
+reset-bench: $(ECO_SRC)/applied
+	sh tests/resets/run.sh
