@@ -33,7 +33,8 @@ SPEF. The layout is unchanged, and release 1.0's views are built as released.
 Result
 ======
 
-``make views-check BUILD_DIR=build/eco/layout`` on the ECO layout of run eco_signoff_1:
+``make views-check BUILD_DIR=build/eco/layout`` on the ECO layout of run eco_signoff_1, with
+the view sources of commit 19e9fcd (the run release_1_1 read the same figures):
 
 ======================  ==================  ==================  ==========
 Worst slack             hand-off, before    hand-off, after     sign-off
