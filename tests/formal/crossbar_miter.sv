@@ -13,7 +13,7 @@ module crossbar_miter
   input  logic                                 space_ok,
   input  logic                                 status_sent,
 
-  input  logic [BLOCK_ROWS-1:0][COPY_W-1:0]    bank_old,
+  input  logic [BLOCK_ROWS-1:0][COPY_W-1:0]    old_copy,
   input  logic [COLUMN_UNITS-1:0][4*DEV_W-1:0] unit_dev0,
   input  logic [COLUMN_UNITS-1:0][3:0]         unit_syn0,
   input  logic [COLUMN_UNITS-1:0][4*DEV_W-1:0] unit_dev1,
@@ -23,20 +23,6 @@ module crossbar_miter
 );
 
   localparam int TAG_W = 4;
-
-  logic [3:0]                      bank_valid;
-  logic [3:0]                      bank_old_used;
-  logic [23:0]                     bank_addr;
-  logic                            build_sel;
-  logic                            kill;
-  logic [COLUMN_UNITS*4-1:0]       port_bank;
-  logic                            merge_first;
-  logic [4:0]                      merge_slot;
-  logic [COLUMN_UNITS-1:0]         unit_valid;
-  logic                            unit_first_iter;
-  logic [4:0]                      unit_slot;
-  logic [COLUMN_UNITS*4-1:0]       unit_h0;
-  logic [COLUMN_UNITS*4-1:0]       unit_h1;
 
   logic [COLUMN_UNITS*TAG_W-1:0]   unit_tag;
   logic [COLUMN_UNITS-1:0]         out_valid;
@@ -50,50 +36,7 @@ module crossbar_miter
   logic [3:0][3:0]                 mutant_merge_syn;
 
   // the port routes as the sequencer issues them
-  sequencer #(
-    .COLUMN_UNITS(COLUMN_UNITS)
-  ) u_sequencer (
-    .clk(clk),
-    .rst_n(rst_n),
-    .fab_req(fab_req),
-    .limit(limit),
-    .table_flat(table_flat),
-    .core_ack(),
-    .core_in_use(),
-    .cw_ready(cw_ready),
-    .cw_sel(cw_sel),
-    .cw_take(),
-    .cw_release(),
-    .release_sel(),
-    .decode_sel(),
-    .fetch_valid(),
-    .fetch_addr(),
-    .symbol_valid(),
-    .symbol_pos(),
-    .bank_valid(bank_valid),
-    .bank_old(bank_old_used),
-    .bank_addr(bank_addr),
-    .build_sel(build_sel),
-    .kill(kill),
-    .port_bank(port_bank),
-    .merge_first(merge_first),
-    .merge_slot(merge_slot),
-    .wb_nonzero(wb_nonzero),
-    .store_live(),
-    .store_col(),
-    .store_t(),
-    .store_pops(),
-    .unit_valid(unit_valid),
-    .unit_first_iter(unit_first_iter),
-    .unit_slot(unit_slot),
-    .unit_h0(unit_h0),
-    .unit_h1(unit_h1),
-    .space_ok(space_ok),
-    .status_sent(status_sent),
-    .slot_start(),
-    .status_valid(),
-    .status()
-  );
+`include "sequencer_harness.svh"
 
   // The column unit carries the valid flag and the route. Its entries and syndrome terms
   // are left free, so the datapath drops out of the proof.
@@ -128,7 +71,7 @@ module crossbar_miter
     .clk(clk),
     .rst_n(rst_n),
     .port_bank(port_bank),
-    .bank_old(bank_old),
+    .bank_old(old_copy),
     .unit_old0(),
     .unit_old1(),
     .unit_tag(unit_tag),
@@ -149,7 +92,7 @@ module crossbar_miter
     .clk(clk),
     .rst_n(rst_n),
     .port_bank(port_bank),
-    .bank_old(bank_old),
+    .bank_old(old_copy),
     .unit_old0(),
     .unit_old1(),
     .unit_tag(),
@@ -169,7 +112,7 @@ module crossbar_miter
     .clk(clk),
     .rst_n(rst_n),
     .read_valid(bank_valid[3]),
-    .read_old(bank_old_used[3]),
+    .read_old(bank_old[3]),
     .read_addr(bank_addr[18 +: 6]),
     .build_sel(build_sel),
     .kill(kill),
@@ -181,22 +124,6 @@ module crossbar_miter
     .merge_syn(merge_syn[3]),
     .syndrome_nonzero()
   );
-
-  // power-up: the synchronized core reset is low for the first four cycles, the
-  // specification's shortest reset
-  logic [2:0] powerup = '0;
-
-  always_ff @(posedge clk) begin
-    if (powerup != 3'd4) begin
-      powerup <= powerup + 3'd1;
-    end
-  end
-
-  always_comb begin
-    if (powerup != 3'd4) begin
-      assume (!rst_n);
-    end
-  end
 
   // A bank uses its entries and syndrome term only in its merge cycle, since the merged copy
   // of any other cycle is never written or forwarded. Only bank 3's term is compared that

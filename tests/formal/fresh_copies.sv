@@ -18,80 +18,14 @@ module fresh_copies
   input  logic [3:0][3:0]                 merge_syn
 );
 
-  logic [3:0]                  bank_valid;
-  logic [3:0]                  bank_old;
-  logic [23:0]                 bank_addr;
-  logic                        build_sel;
-  logic                        kill;
-  logic                        merge_first;
-  logic [4:0]                  merge_slot;
-
   // the syndromes only time the verdict, so any value is taken
-  sequencer #(
-    .COLUMN_UNITS(COLUMN_UNITS)
-  ) u_sequencer (
-    .clk(clk),
-    .rst_n(rst_n),
-    .fab_req(fab_req),
-    .limit(limit),
-    .table_flat(table_flat),
-    .core_ack(),
-    .core_in_use(),
-    .cw_ready(cw_ready),
-    .cw_sel(cw_sel),
-    .cw_take(),
-    .cw_release(),
-    .release_sel(),
-    .decode_sel(),
-    .fetch_valid(),
-    .fetch_addr(),
-    .symbol_valid(),
-    .symbol_pos(),
-    .bank_valid(bank_valid),
-    .bank_old(bank_old),
-    .bank_addr(bank_addr),
-    .build_sel(build_sel),
-    .kill(kill),
-    .port_bank(),
-    .merge_first(merge_first),
-    .merge_slot(merge_slot),
-    .wb_nonzero(wb_nonzero),
-    .store_live(),
-    .store_col(),
-    .store_t(),
-    .store_pops(),
-    .unit_valid(),
-    .unit_first_iter(),
-    .unit_slot(),
-    .unit_h0(),
-    .unit_h1(),
-    .space_ok(space_ok),
-    .status_sent(status_sent),
-    .slot_start(),
-    .status_valid(),
-    .status()
-  );
+`include "sequencer_harness.svh"
 
   // one check address followed in every bank
   logic [5:0] tracked;
 
   always_ff @(posedge clk) begin
     tracked <= tracked;
-  end
-
-  // power-up with the specification's shortest reset
-  logic [2:0] powerup = '0;
-
-  always_ff @(posedge clk) begin
-    if (powerup != 3'd4) begin
-      powerup <= powerup + 3'd1;
-    end
-  end
-
-  always_comb begin
-    if (powerup != 3'd4) begin
-      assume (!rst_n);
-    end
   end
 
   // A codeword starts when its first slot of iteration 1 is loaded. The followed words

@@ -16,59 +16,11 @@ module old_route
   input  logic [BLOCK_ROWS-1:0][COPY_W-1:0] old_copy
 );
 
-  logic [3:0]                          bank_valid;
-  logic [3:0]                          bank_old;
-  logic [COLUMN_UNITS*4-1:0]           port_bank;
-  logic [COLUMN_UNITS-1:0]             unit_valid;
-  logic                                unit_first_iter;
   logic [COLUMN_UNITS*4-1:0]           unit_tag;
   logic [COLUMN_UNITS-1:0][COPY_W-1:0] unit_old0;
   logic [COLUMN_UNITS-1:0][COPY_W-1:0] unit_old1;
 
-  sequencer #(
-    .COLUMN_UNITS(COLUMN_UNITS)
-  ) u_sequencer (
-    .clk(clk),
-    .rst_n(rst_n),
-    .fab_req(fab_req),
-    .limit(limit),
-    .table_flat(table_flat),
-    .core_ack(),
-    .core_in_use(),
-    .cw_ready(cw_ready),
-    .cw_sel(cw_sel),
-    .cw_take(),
-    .cw_release(),
-    .release_sel(),
-    .decode_sel(),
-    .fetch_valid(),
-    .fetch_addr(),
-    .symbol_valid(),
-    .symbol_pos(),
-    .bank_valid(bank_valid),
-    .bank_old(bank_old),
-    .bank_addr(),
-    .build_sel(),
-    .kill(),
-    .port_bank(port_bank),
-    .merge_first(),
-    .merge_slot(),
-    .wb_nonzero(wb_nonzero),
-    .store_live(),
-    .store_col(),
-    .store_t(),
-    .store_pops(),
-    .unit_valid(unit_valid),
-    .unit_first_iter(unit_first_iter),
-    .unit_slot(),
-    .unit_h0(),
-    .unit_h1(),
-    .space_ok(space_ok),
-    .status_sent(status_sent),
-    .slot_start(),
-    .status_valid(),
-    .status()
-  );
+`include "sequencer_harness.svh"
 
   check_crossbar #(
     .COLUMN_UNITS(COLUMN_UNITS)
@@ -90,21 +42,6 @@ module old_route
     .merge_dev(),
     .merge_syn()
   );
-
-  // power-up with the specification's shortest reset
-  logic [2:0] powerup = '0;
-
-  always_ff @(posedge clk) begin
-    if (powerup != 3'd4) begin
-      powerup <= powerup + 3'd1;
-    end
-  end
-
-  always_comb begin
-    if (powerup != 3'd4) begin
-      assume (!rst_n);
-    end
-  end
 
   // bank reads with the old copy, three cycles back, and the copies of the cycle before
   logic [3:0]             old_read_1;

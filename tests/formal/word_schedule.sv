@@ -20,18 +20,12 @@ module word_schedule
   logic                      wr_sel;
   logic [7:0]                wr_addr;
   logic [127:0]              wr_data;
-  logic                      cw_take;
-  logic                      cw_release;
-  logic                      release_sel;
   logic                      cw_ready;
   logic                      cw_sel;
-  logic                      decode_sel;
-  logic [COLUMN_UNITS-1:0]   fetch_valid;
-  logic                      symbol_valid;
-  logic [3:0]                symbol_pos;
-  logic [COLUMN_UNITS-1:0]   unit_valid;
   logic                      word_ready;
   logic                      word_covered;
+
+`include "sequencer_harness.svh"
 
   channel_loader u_loader (
     .clk(clk),
@@ -51,51 +45,6 @@ module word_schedule
     .cw_sel(cw_sel)
   );
 
-  sequencer #(
-    .COLUMN_UNITS(COLUMN_UNITS)
-  ) u_sequencer (
-    .clk(clk),
-    .rst_n(rst_n),
-    .fab_req(fab_req),
-    .limit(limit),
-    .table_flat(table_flat),
-    .core_ack(),
-    .core_in_use(),
-    .cw_ready(cw_ready),
-    .cw_sel(cw_sel),
-    .cw_take(cw_take),
-    .cw_release(cw_release),
-    .release_sel(release_sel),
-    .decode_sel(decode_sel),
-    .fetch_valid(fetch_valid),
-    .fetch_addr(),
-    .symbol_valid(symbol_valid),
-    .symbol_pos(symbol_pos),
-    .bank_valid(),
-    .bank_old(),
-    .bank_addr(),
-    .build_sel(),
-    .kill(),
-    .port_bank(),
-    .merge_first(),
-    .merge_slot(),
-    .wb_nonzero(wb_nonzero),
-    .store_live(),
-    .store_col(),
-    .store_t(),
-    .store_pops(),
-    .unit_valid(unit_valid),
-    .unit_first_iter(),
-    .unit_slot(),
-    .unit_h0(),
-    .unit_h1(),
-    .space_ok(space_ok),
-    .status_sent(status_sent),
-    .slot_start(),
-    .status_valid(),
-    .status()
-  );
-
   word_use_check #(
     .COLUMN_UNITS(COLUMN_UNITS)
   ) u_check (
@@ -109,22 +58,6 @@ module word_schedule
     .word_ready(word_ready),
     .word_covered(word_covered)
   );
-
-  // The synchronized core reset is low for the first four cycles, the specification's
-  // shortest reset, and free afterwards.
-  logic [2:0] powerup = '0;
-
-  always_ff @(posedge clk) begin
-    if (powerup != 3'd4) begin
-      powerup <= powerup + 3'd1;
-    end
-  end
-
-  always_comb begin
-    if (powerup != 3'd4) begin
-      assume (!rst_n);
-    end
-  end
 
   always_comb begin
     ready_at_use : assert (word_ready);
