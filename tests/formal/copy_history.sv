@@ -74,6 +74,52 @@ module copy_history
     end
   end
 
+`ifdef FRESH_COPIES
+  // A codeword starts when its first slot of iteration 1 is loaded. The followed words
+  // stop counting as written a cycle later, after the bank read of the last column before.
+  logic codeword_start;
+  logic codeword_started;
+
+  assign codeword_start = rst_n && !u_sequencer.kill
+    && ((u_sequencer.start && u_sequencer.fresh.valid && !u_sequencer.fresh.output_pass && u_sequencer.fresh.first)
+        || (u_sequencer.go && u_sequencer.closing && u_sequencer.nxt.valid && !u_sequencer.nxt.output_pass
+            && u_sequencer.nxt.first && u_sequencer.nxt.iter == 5'd1));
+
+  always_ff @(posedge clk) begin
+    codeword_started <= codeword_start;
+  end
+
+  // the plans of output-only passes and of the codeword boundary
+  always_comb begin
+    if (rst_n) begin
+      cur_output_plan : assert (!(u_sequencer.run && u_sequencer.cur.output_pass) || !u_sequencer.cur.first);
+      nxt_output_plan : assert (!(u_sequencer.nxt.valid && u_sequencer.nxt.output_pass) || !u_sequencer.nxt.first);
+      // a codeword follows only the last iteration of the one before, so no kill falls in its
+      // first iteration
+      nxt_codeword_plan : assert (!(u_sequencer.nxt.valid && !u_sequencer.nxt.output_pass && u_sequencer.nxt.first
+        && u_sequencer.nxt.iter == 5'd1
+        && decoding) || (u_sequencer.cur.last && u_sequencer.cur.last_iter));
+      issue_verdict_plan : assert (!(u_sequencer.iss.iter_end && decoding && u_sequencer.cur.iter == 5'd1)
+        || u_sequencer.verdict_last);
+      // only a last iteration can be iteration 0, reached with LIMIT 0 after iteration 31
+      iter_plan : assert (!(decoding && !u_sequencer.cur.last_iter)
+        || (u_sequencer.cur.iter != 5'd0 && (u_sequencer.limit_reg == 5'd0 || u_sequencer.cur.iter < u_sequencer.limit_reg)));
+      nxt_iter_plan : assert (!(u_sequencer.nxt.valid && !u_sequencer.nxt.output_pass && !u_sequencer.nxt.last_iter)
+        || (u_sequencer.nxt.iter != 5'd0 && (u_sequencer.limit_reg == 5'd0 || u_sequencer.nxt.iter < u_sequencer.limit_reg)));
+      run_plan : assert (!u_sequencer.run || u_sequencer.cur.valid);
+    end
+  end
+
+  for (genvar s = 1; s <= 14; s++) begin : g_verdict
+    always_comb begin
+      if (rst_n) begin
+        stage_verdict_plan : assert (!(u_sequencer.stage[s].iter_end && decoding && u_sequencer.cur.iter == 5'd1)
+          || u_sequencer.verdict_last);
+      end
+    end
+  end
+`endif
+
   for (genvar b = 0; b < 4; b++) begin : g_bank
     check_bank u_bank (
       .clk(clk),
@@ -92,6 +138,128 @@ module copy_history
       .syndrome_nonzero()
     );
 
+    // the slot's column on the tracked check of this bank
+    logic [6:0] hit_position;
+
+    always_comb begin
+      hit_position = '0;
+      for (int h = 0; h < 2; h++) begin
+        for (int i = 0; i < 2; i++) begin
+          if (u_sequencer.slot_row[h][i] == 2'(b)) begin
+            hit_position = {1'(h), tracked - u_sequencer.slot_shift[h][i]};
+          end
+        end
+      end
+    end
+
+`ifdef FRESH_COPIES
+    // The bank's columns are the sequencer's. A column that does not decode builds into
+    // the sequencer's copy while no codeword decodes, or into the other copy during the
+    // first iteration of the codeword after it.
+    function automatic logic aside(input logic column_sel);
+      return column_sel == u_sequencer.sel ? !decoding : decoding && u_sequencer.cur.iter == 5'd1;
+    endfunction
+
+    for (genvar s = 1; s <= 13; s++) begin : g_stage
+      always_comb begin
+        if (rst_n) begin
+          stage_aligned : assert (!u_bank.valid[s] || u_sequencer.stage[s].live);
+          aside_aligned : assert (!u_bank.valid[s] || u_sequencer.stage[s].decode || aside(u_bank.sel[s]));
+        end
+      end
+    end
+
+    always_comb begin
+      if (rst_n) begin
+        wb_aligned : assert (!u_bank.wb_valid || u_sequencer.stage[14].live);
+        wb_aside_aligned : assert (!u_bank.wb_valid || u_sequencer.stage[14].decode || aside(u_bank.wb_sel));
+      end
+    end
+
+    // A write-back is decoded when its column decodes and is not killed. Any other write
+    // to the followed word, such as one of an output-only pass or of the kill cycle, clears
+    // the word's flag.
+    logic       decoded_wb;
+    logic [1:0] macro_write;
+    logic [1:0] fresh;
+
+    assign decoded_wb = u_bank.wb_valid && u_sequencer.stage[14].decode && !kill;
+    assign macro_write = {u_bank.g_copy[1].u_sram.write_valid, u_bank.g_copy[0].u_sram.write_valid};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fresh <= '0;
+      end else begin
+        for (int m = 0; m < 2; m++) begin
+          if (codeword_started) begin
+            fresh[m] <= 1'b0;
+          end else if (macro_write[m] && u_bank.wb_addr == tracked) begin
+            fresh[m] <= decoded_wb;
+          end
+        end
+      end
+    end
+
+    // the tracked check pending for a decoding column
+    logic pending;
+    logic held;
+
+    always_comb begin
+      pending = (bank_valid[b] && u_sequencer.iss.decode && bank_addr[6*b +: 6] == tracked && build_sel == u_sequencer.sel)
+        || (decoded_wb && u_bank.wb_addr == tracked && u_bank.wb_sel == u_sequencer.sel);
+      for (int s = 1; s <= 13; s++) begin
+        pending = pending || (u_bank.valid[s] && u_sequencer.stage[s].decode && u_bank.addr[s] == tracked
+          && u_bank.sel[s] == u_sequencer.sel);
+      end
+      held = fresh[u_sequencer.sel] || pending;
+    end
+
+    // a kill ends the codeword, so the speculative columns it drops need not be written
+    always_comb begin
+      if (rst_n) begin
+        old_held : assert (!(decoding && !kill && u_sequencer.cur.iter != 5'd1) || fresh[!u_sequencer.sel]);
+        first_held : assert (!(decoding && !kill && u_sequencer.cur.first && position > hit_position) || held);
+        second_held : assert (!(decoding && !kill && second_slot) || held);
+        // the first slot's last column writes 15 cycles after it issues
+        second_written : assert (!(decoding && !kill && second_slot && position >= 7'd16) || fresh[u_sequencer.sel]);
+        later_written : assert (!(decoding && !kill && !u_sequencer.cur.first && !second_slot) || fresh[u_sequencer.sel]);
+      end
+    end
+
+    // source of the carried copy, a fresh word or a decoded write-back
+    logic        fresh_read1;
+    logic        fresh_read2;
+    logic        fresh_early1;
+    logic        fresh_early2;
+    logic [13:3] carried_fresh;
+
+    always_ff @(posedge clk) begin
+      fresh_read1 <= fresh[build_sel];
+      fresh_read2 <= fresh_read1;
+      fresh_early1 <= decoded_wb;
+      fresh_early2 <= u_bank.hit[1] ? decoded_wb : fresh_early1;
+      if (u_bank.hit[2]) begin
+        carried_fresh[3] <= decoded_wb;
+      end else if (u_bank.early_hit2) begin
+        carried_fresh[3] <= fresh_early2;
+      end else begin
+        carried_fresh[3] <= fresh_read2;
+      end
+      for (int s = 4; s <= 13; s++) begin
+        carried_fresh[s] <= u_bank.hit[s-1] ? decoded_wb : carried_fresh[s-1];
+      end
+    end
+
+    // every copy that a decoding column reads or merges
+    always_comb begin
+      if (rst_n) begin
+        old_written : assert (!(bank_valid[b] && u_sequencer.iss.decode && bank_old[b] && bank_addr[6*b +: 6] == tracked)
+          || fresh[!build_sel]);
+        build_written : assert (!(u_bank.valid[13] && u_sequencer.stage[13].decode && !kill && !merge_first
+          && u_bank.addr[13] == tracked) || (u_bank.merge_hit ? decoded_wb : carried_fresh[13]));
+      end
+    end
+`else
     // tracked word of each macro written since reset
     logic [1:0] written;
 
@@ -107,20 +275,11 @@ module copy_history
       end
     end
 
-    // the slot's column on the tracked check of this bank
-    logic [6:0] hit_position;
-    logic       pending;
-    logic       held;
+    // the tracked check pending for a column
+    logic pending;
+    logic held;
 
     always_comb begin
-      hit_position = '0;
-      for (int h = 0; h < 2; h++) begin
-        for (int i = 0; i < 2; i++) begin
-          if (u_sequencer.slot_row[h][i] == 2'(b)) begin
-            hit_position = {1'(h), tracked - u_sequencer.slot_shift[h][i]};
-          end
-        end
-      end
       pending = (bank_valid[b] && bank_addr[6*b +: 6] == tracked && build_sel == u_sequencer.sel)
         || (u_bank.wb_valid && u_bank.wb_addr == tracked && u_bank.wb_sel == u_sequencer.sel);
       for (int s = 1; s <= 13; s++) begin
@@ -158,6 +317,12 @@ module copy_history
       if (rst_n) begin
         old_written : assert (!(bank_valid[b] && bank_old[b] && bank_addr[6*b +: 6] == tracked) || written[!build_sel]);
         build_written : assert (!(u_bank.valid[13] && !merge_first && !u_bank.merge_hit && u_bank.addr[13] == tracked) || clean[13]);
+      end
+    end
+`endif
+
+    always_comb begin
+      if (rst_n) begin
         slot_range : assert (!u_bank.valid[13] || merge_slot < 5'(SLOTS));
       end
     end
