@@ -71,19 +71,10 @@ module channel_word_pair
     .llr(mutant_llr)
   );
 
+  // monitor, ports connected by name
   word_use_check #(
     .COLUMN_UNITS(COLUMN_UNITS)
-  ) u_check (
-    .clk(clk),
-    .fetch_valid(fetch_valid),
-    .decode_sel(decode_sel),
-    .wr_valid(wr_valid),
-    .wr_sel(wr_sel),
-    .symbol_valid(symbol_valid),
-    .symbol_pos(symbol_pos),
-    .word_ready(word_ready),
-    .word_covered(word_covered)
-  );
+  ) u_check (.*);
 
   // the schedule proved on the sequencer and the loader
   always_comb begin

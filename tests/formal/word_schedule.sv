@@ -45,19 +45,10 @@ module word_schedule
     .cw_sel(cw_sel)
   );
 
+  // monitor, ports connected by name
   word_use_check #(
     .COLUMN_UNITS(COLUMN_UNITS)
-  ) u_check (
-    .clk(clk),
-    .fetch_valid(fetch_valid),
-    .decode_sel(decode_sel),
-    .wr_valid(wr_valid),
-    .wr_sel(wr_sel),
-    .symbol_valid(symbol_valid),
-    .symbol_pos(symbol_pos),
-    .word_ready(word_ready),
-    .word_covered(word_covered)
-  );
+  ) u_check (.*);
 
   always_comb begin
     ready_at_use : assert (word_ready);
