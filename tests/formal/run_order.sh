@@ -8,25 +8,16 @@ seconds=${PROOF_SECONDS:-1200}
 status=0
 mkdir -p "$out"
 
-# mutate FILE SED_EXPRESSION NAME: exactly one line of the frozen file must change
-mutate() {
-  mkdir -p "$out/$3"
-  sed -e "$2" "$1" > "$out/$3/$(basename "$1")"
-  changed=$(diff "$1" "$out/$3/$(basename "$1")" | grep -c '^>')
-  if [ "$changed" -ne 1 ]; then
-    echo "$3: expected one line of $1 changed, got $changed"
-    exit 1
-  fi
-}
+. tests/formal/prove.sh
 
-mutate rtl/smallest_four.sv 's/rank\[b\] + 4.(ahead\[a\]\[b\]);/rank[b] + 4'"'"'(ahead[b][a]);/' rank_reversed
-mutate rtl/smallest_four.sv 's/ahead\[a\]\[b\] = dev\[a\] <= dev\[b\];/ahead[a][b] = dev[a] < dev[b];/' tie_dropped
-mutate rtl/smallest_four.sv 's/rank\[b\] + 4.(ahead\[a\]\[b\]);/rank[b] + 4'"'"'(ahead[a][b] || a == b);/' rank_shifted
-mutate rtl/smallest_four.sv 's/if (rank\[b\] == 4.(k)) begin/if (rank[b] == 4'"'"'(3 - k)) begin/' order_reversed
-mutate rtl/check_crossbar.sv 's/port_dev\[2\*u\] = unit_dev0\[u\];/port_dev[2*u] = {unit_dev0[u][8:0], unit_dev0[u][35:9]};/' rotated
-mutate rtl/sequencer.sv "s/iss_first_iter <= cur.iter == 5'd1;/iss_first_iter <= cur.iter == 5'd2;/" later_in_first
-mutate rtl/sequencer.sv "s/bank_old\[b\] <= cur.iter != 5'd1;/bank_old[b] <= cur.iter != 5'd2;/" old_in_first
-mutate rtl/sequencer.sv 's/iss.first_slot <= cur.first;/iss.first_slot <= 1'"'"'b0;/' no_first_slot
+edit rank_reversed rtl/smallest_four.sv 's/rank\[b\] + 4.(ahead\[a\]\[b\]);/rank[b] + 4'"'"'(ahead[b][a]);/'
+edit tie_dropped rtl/smallest_four.sv 's/ahead\[a\]\[b\] = dev\[a\] <= dev\[b\];/ahead[a][b] = dev[a] < dev[b];/'
+edit rank_shifted rtl/smallest_four.sv 's/rank\[b\] + 4.(ahead\[a\]\[b\]);/rank[b] + 4'"'"'(ahead[a][b] || a == b);/'
+edit order_reversed rtl/smallest_four.sv 's/if (rank\[b\] == 4.(k)) begin/if (rank[b] == 4'"'"'(3 - k)) begin/'
+edit rotated rtl/check_crossbar.sv 's/port_dev\[2\*u\] = unit_dev0\[u\];/port_dev[2*u] = {unit_dev0[u][8:0], unit_dev0[u][35:9]};/'
+edit later_in_first rtl/sequencer.sv "s/iss_first_iter <= cur.iter == 5'd1;/iss_first_iter <= cur.iter == 5'd2;/"
+edit old_in_first rtl/sequencer.sv "s/bank_old\[b\] <= cur.iter != 5'd1;/bank_old[b] <= cur.iter != 5'd2;/"
+edit no_first_slot rtl/sequencer.sv 's/iss.first_slot <= cur.first;/iss.first_slot <= 1'"'"'b0;/'
 
 # miter SMALLEST_FOUR STEP RANK OUTPUTS EXPECT: each output of the kept_order miter
 # separately, with ABC's dsat; pass needs every output unsatisfiable
@@ -60,8 +51,6 @@ miter() {
   [ "$ok" -eq 0 ] || status=1
 }
 
-. tests/formal/prove.sh
-
 miter rtl/smallest_four.sv 0 0 210 pass
 miter "$out/rank_reversed/smallest_four.sv" 0 0 210 fail
 for rank in 0 1 2 3; do
@@ -72,12 +61,8 @@ miter "$out/rank_shifted/smallest_four.sv" 1 0 1 fail
 miter rtl/smallest_four.sv 2 0 1 pass
 miter "$out/order_reversed/smallest_four.sv" 2 0 1 fail
 
-prove tests/formal/entry_route.sby release
-prove tests/formal/entry_route.sby control
-prove tests/formal/old_route.sby release
-prove tests/formal/old_route.sby control
-prove tests/formal/copy_history.sby control_old
-prove tests/formal/copy_history.sby control_first
-prove tests/formal/copy_history.sby release
+prove tests/formal/entry_route.sby release control
+prove tests/formal/old_route.sby release control
+prove tests/formal/copy_history.sby control_old control_first release
 
 exit $status
