@@ -14,17 +14,18 @@ if [ ! -f "$src/applied" ]; then
   exit 1
 fi
 
-files="ldpc_pkg sync_bit reset_sync clock_gate sram_64x64_1r1w sram_256x128 ahb_regs channel_loader channel_buffer
-       symbol_select intrinsic extra_column field_permute argmin16 smallest_four column_unit check_bank check_crossbar
-       decision_store output_formatter sequencer ldpc_decoder"
+# the patched copy's RTL, as the ECO's design file lists it
+files=$(python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+if [ -z "$files" ]; then
+  echo "eco/design.json lists no RTL files"
+  exit 1
+fi
 
 # copy NAME: the patched RTL under $out/NAME
 copy() {
   rm -rf "$out/$1"
   mkdir -p "$out/$1"
-  for f in $files; do
-    cp "$src/rtl/$f.sv" "$out/$1/"
-  done
+  cp $files "$out/$1/"
 }
 
 # change NAME FILE SED_EXPRESSION: exactly one line of the copy must change
@@ -43,7 +44,7 @@ build() {
   shift
   list=""
   for f in $files; do
-    list="$list $out/$name/$f.sv"
+    list="$list $out/$name/$(basename "$f")"
   done
   verilator --binary --timing --timescale 1ns/1ps -j 1 -O1 -Wno-fatal -Wno-lint -Wno-style --top-module done_reset_tb \
     -Mdir "$out/$name/obj" $list "$@" tb/models/fakeregfile_64x64.v tb/models/fakeram_256x128.v \
