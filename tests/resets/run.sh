@@ -21,21 +21,13 @@ if [ -z "$files" ]; then
   exit 1
 fi
 
+. tests/formal/prove.sh
+
 # copy NAME: the patched RTL under $out/NAME
 copy() {
   rm -rf "$out/$1"
   mkdir -p "$out/$1"
   cp $files "$out/$1/"
-}
-
-# change NAME FILE SED_EXPRESSION: exactly one line of the copy must change
-change() {
-  sed -e "$3" "$src/rtl/$2" > "$out/$1/$2"
-  changed=$(diff "$src/rtl/$2" "$out/$1/$2" | grep -c '^>')
-  if [ "$changed" -ne 1 ]; then
-    echo "$1: expected one line of $2 changed, got $changed"
-    exit 1
-  fi
 }
 
 # build NAME [extra files]
@@ -70,15 +62,12 @@ build release
 
 # seed 3 survivor 100: u_regs.u_done_sync.q loads meta in reset as well
 copy done_sync
-change done_sync ahb_regs.sv 's/^  sync_bit #(.RESET_VALUE(1.b1)) u_done_sync ($/  sync_bit_done #(.RESET_VALUE(1'"'"'b1)) u_done_sync (/'
-sed -e 's/^module sync_bit #($/module sync_bit_done #(/' -e 's/^      q <= RESET_VALUE;$/      q <= meta;/' \
-  "$src/rtl/sync_bit.sv" > "$out/done_sync/sync_bit_done.sv"
-[ "$(diff "$src/rtl/sync_bit.sv" "$out/done_sync/sync_bit_done.sv" | grep -c '^>')" -eq 2 ] \
-  || { echo "done_sync: sync_bit_done.sv not made"; exit 1; }
+edit done_sync "$src/rtl/ahb_regs.sv" 's/^  sync_bit #(.RESET_VALUE(1.b1)) u_done_sync ($/  sync_bit_done #(.RESET_VALUE(1'"'"'b1)) u_done_sync (/'
+edit done_sync "$src/rtl/sync_bit.sv" 's/^      q <= RESET_VALUE;$/      q <= meta;/' _done
 build done_sync "$out/done_sync/sync_bit_done.sv"
 
 copy kept_count
-change kept_count ahb_regs.sv "s/^      done_count <= '0;$/      done_count <= done_count;/"
+edit kept_count "$src/rtl/ahb_regs.sv" "s/^      done_count <= '0;$/      done_count <= done_count;/"
 build kept_count
 
 for phase in 717 1333 2101; do
