@@ -140,6 +140,8 @@ module copy_history
 
     // the slot's column on the tracked check of this bank
     logic [6:0] hit_position;
+    logic       pending;
+    logic       held;
 
     always_comb begin
       hit_position = '0;
@@ -201,9 +203,6 @@ module copy_history
     end
 
     // the tracked check pending for a decoding column
-    logic pending;
-    logic held;
-
     always_comb begin
       pending = (bank_valid[b] && u_sequencer.iss.decode && bank_addr[6*b +: 6] == tracked && build_sel == u_sequencer.sel)
         || (decoded_wb && u_bank.wb_addr == tracked && u_bank.wb_sel == u_sequencer.sel);
@@ -276,9 +275,6 @@ module copy_history
     end
 
     // the tracked check pending for a column
-    logic pending;
-    logic held;
-
     always_comb begin
       pending = (bank_valid[b] && bank_addr[6*b +: 6] == tracked && build_sel == u_sequencer.sel)
         || (u_bank.wb_valid && u_bank.wb_addr == tracked && u_bank.wb_sel == u_sequencer.sel);
