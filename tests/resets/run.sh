@@ -14,27 +14,20 @@ if [ ! -f "$src/applied" ]; then
   exit 1
 fi
 
-files="ldpc_pkg sync_bit reset_sync clock_gate sram_64x64_1r1w sram_256x128 ahb_regs channel_loader channel_buffer
-       symbol_select intrinsic extra_column field_permute argmin16 smallest_four column_unit check_bank check_crossbar
-       decision_store output_formatter sequencer ldpc_decoder"
+# the patched copy's RTL, as the ECO's design file lists it
+files=$(python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+if [ -z "$files" ]; then
+  echo "eco/design.json lists no RTL files"
+  exit 1
+fi
+
+. tests/formal/prove.sh
 
 # copy NAME: the patched RTL under $out/NAME
 copy() {
   rm -rf "$out/$1"
   mkdir -p "$out/$1"
-  for f in $files; do
-    cp "$src/rtl/$f.sv" "$out/$1/"
-  done
-}
-
-# change NAME FILE SED_EXPRESSION: exactly one line of the copy must change
-change() {
-  sed -e "$3" "$src/rtl/$2" > "$out/$1/$2"
-  changed=$(diff "$src/rtl/$2" "$out/$1/$2" | grep -c '^>')
-  if [ "$changed" -ne 1 ]; then
-    echo "$1: expected one line of $2 changed, got $changed"
-    exit 1
-  fi
+  cp $files "$out/$1/"
 }
 
 # build NAME [extra files]
@@ -43,7 +36,7 @@ build() {
   shift
   list=""
   for f in $files; do
-    list="$list $out/$name/$f.sv"
+    list="$list $out/$name/$(basename "$f")"
   done
   verilator --binary --timing --timescale 1ns/1ps -j 1 -O1 -Wno-fatal -Wno-lint -Wno-style --top-module done_reset_tb \
     -Mdir "$out/$name/obj" $list "$@" tb/models/fakeregfile_64x64.v tb/models/fakeram_256x128.v \
@@ -69,15 +62,12 @@ build release
 
 # seed 3 survivor 100: u_regs.u_done_sync.q loads meta in reset as well
 copy done_sync
-change done_sync ahb_regs.sv 's/^  sync_bit #(.RESET_VALUE(1.b1)) u_done_sync ($/  sync_bit_done #(.RESET_VALUE(1'"'"'b1)) u_done_sync (/'
-sed -e 's/^module sync_bit #($/module sync_bit_done #(/' -e 's/^      q <= RESET_VALUE;$/      q <= meta;/' \
-  "$src/rtl/sync_bit.sv" > "$out/done_sync/sync_bit_done.sv"
-[ "$(diff "$src/rtl/sync_bit.sv" "$out/done_sync/sync_bit_done.sv" | grep -c '^>')" -eq 2 ] \
-  || { echo "done_sync: sync_bit_done.sv not made"; exit 1; }
+edit done_sync "$src/rtl/ahb_regs.sv" 's/^  sync_bit #(.RESET_VALUE(1.b1)) u_done_sync ($/  sync_bit_done #(.RESET_VALUE(1'"'"'b1)) u_done_sync (/'
+edit done_sync "$src/rtl/sync_bit.sv" 's/^      q <= RESET_VALUE;$/      q <= meta;/' _done
 build done_sync "$out/done_sync/sync_bit_done.sv"
 
 copy kept_count
-change kept_count ahb_regs.sv "s/^      done_count <= '0;$/      done_count <= done_count;/"
+edit kept_count "$src/rtl/ahb_regs.sv" "s/^      done_count <= '0;$/      done_count <= done_count;/"
 build kept_count
 
 for phase in 717 1333 2101; do
