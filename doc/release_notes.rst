@@ -49,6 +49,8 @@ Known limits of release 1.1, beside those of release 1.0:
   as the read rule requires, so software must put one transfer between them.
 - The fabric clock's latency spreads 12 ps more than in release 1.0, and worst hold at FF
   is +2.7 ps (release 1.0: +3.9 ps).
+- Sign-off's DRC samples 63 windows a run. Over 31 draws on the ECO layout it took all 32
+  windows where the ECO changed a shape, with no violation (run record eco_drc_draws).
 - Mutants drawn with seeds 2, 3 and 4 left eight survivors in release 1.0's logic and
   none in the new logic. The vectors run now also decodes the case ``deviations``, which
   catches one of them. Four are proved to change no output, two to add only writes that

@@ -64,10 +64,11 @@ Layout
 - IR drop: VDD 0.78% (5.47 mV) at 95.0 mW, as in release 1.0 (estimate).
 - DRC: 0 violations beyond stock, on 63 of 315 windows. With seeds 2, 3 and 4 (each its
   own run of the drc check) the deck also found 0 violations on 63 windows each.
-  ``scripts/drc_windows.py`` placed each drawn window from its GDS. Of the 45 windows
+  ``scripts/drc_windows.py`` placed each drawn window from its GDS. Of the 36 windows
   that meet the new cells' placement region (66.03, 108.64 to 142.19, 146.61 um, from
-  stage 3_eco_place), the draws took 15, 14, 11 and 11, and 28 together. The four draws
-  cover 165 of the 315 windows. Rerouted nets that leave the region were not located.
+  stage 3_eco_place), the four draws took 23, and 165 of the 315 windows overall. The
+  windows where the ECO changed a shape, and 27 further draws that took all of them, are
+  in run record eco_drc_draws, which also corrects the region counts first given here.
 - LVS pass, routing pass, router 0 violations.
 - Scan flush of all 40 chains (fabric chains 455 and 455 flops), reset X check and layout
   targets pass. SLVT 0%, reserved M7 tracks empty.
