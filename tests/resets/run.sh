@@ -21,7 +21,7 @@ if [ -z "$files" ]; then
   exit 1
 fi
 
-. tests/formal/prove.sh
+. tests/edit.sh
 
 # copy NAME: the patched RTL under $out/NAME
 copy() {
