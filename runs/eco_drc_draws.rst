@@ -9,7 +9,9 @@ release_1_1) with 30 other draws beside the default one::
 
   signoff run signoff/ldpc_decoder_eco.toml --only drc --seed N -j 4 --out DIR
 
-with N from 2 to 31, each into a folder of its own, three at a time. Every draw passed:
+with N from 2 to 31, each into a folder of its own, three at a time. Seeds 5 to 31 ran in
+a clean checkout of the release commit 7df547c, and seeds 2 to 4 in a checkout with the
+same ECO layout (run record eco_signoff_1). Every draw passed:
 63 windows, 0 violations beyond the stock rules, and the GDS's wires and cells matched
 the database. A draw took 10 to 14 minutes.
 
@@ -18,7 +20,8 @@ Windows
 
 ``scripts/drc_windows.py`` places each drawn window from its GDS, and with ``--before``
 it compares release 1.0's GDS with release 1.1's, layer by layer, and lists the windows
-where a shape was added or removed::
+where a shape was added or removed. The figures below come from the script at commit
+1896f77::
 
   python3 scripts/drc_windows.py --list --layout build/eco/layout/final.gds \
     --before build/layout/final.gds --region 66.03 108.64 142.19 146.61 DRAW_FOLDERS...
