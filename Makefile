@@ -351,6 +351,39 @@ eco-frozen-check: $(ECO_LAYOUT)/8_eco_finish.odb
 	python3 scripts/eco_frozen_table.py $(ECO_CHANGE_REPORTS) --start $(RELEASE_LAYOUT)/final.def --output $(ECO_DIR)/frozen.toml
 	diff -q $(ECO_FROZEN_TABLE) $(ECO_DIR)/frozen.toml || { echo "$(ECO_FROZEN_TABLE) is not the ECO's: make eco-frozen-table"; exit 1; }
 
+# release 2.0, the two-unit derivative: release 1.1's RTL and testbench with the patches of eco/, then the
+# patch of dual/ that sets two column units, in a copy under build/dual, laid out from its own synthesis
+DUAL_DIR := build/dual
+DUAL_SRC := $(DUAL_DIR)/src
+DUAL_PATCHES := $(ECO_PATCHES) dual/rtl.patch
+DUAL_SYNTH_DIR := $(DUAL_DIR)/synth
+DUAL_NETLIST := $(DUAL_SYNTH_DIR)/$(TOP).v
+.PHONY: dual-src dual-synth dual-bench-check
+
+dual-src: $(DUAL_SRC)/applied
+dual-synth: $(DUAL_NETLIST)
+
+$(DUAL_SRC)/applied.sum: $(DUAL_PATCHES) $(RTL_FILES) tb/ldpc_decoder_tb.sv FORCE
+	$(content_sum)
+
+$(DUAL_SRC)/applied: $(DUAL_SRC)/applied.sum
+	rm -rf $(DUAL_SRC)/rtl $(DUAL_SRC)/tb
+	cp -r rtl tb $(DUAL_SRC)/
+	for patch in $(DUAL_PATCHES); do patch -d $(DUAL_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	cp $< $@
+
+$(DUAL_SYNTH_DIR)/$(TOP).sum: $(DUAL_SRC)/applied $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(content_sum)
+
+$(DUAL_NETLIST): RTL_FILES := $(addprefix $(DUAL_SRC)/,$(RTL_FILES))
+$(DUAL_NETLIST): $(DUAL_SYNTH_DIR)/$(TOP).sum
+	$(SYNTH) > $(DUAL_SYNTH_DIR)/$(TOP).log 2>&1 || { tail -20 $(DUAL_SYNTH_DIR)/$(TOP).log; exit 1; }
+
+# the two-unit copy's bench in CI, beside the releases'
+DUAL_CI_CHECKS ?= lock,design,bench
+dual-bench-check: $(DUAL_SRC)/applied
+	signoff run signoff/$(TOP)_dual.toml --only $(DUAL_CI_CHECKS) --out build/signoff_ci_dual
+
 # faults for the sign-off, last so that none of their targets becomes the default
 include tools/faults.mk
 
