@@ -15,6 +15,21 @@ PORT_TIMING_DOC ?= doc/port_timing_1.1.rst
 VIEWS_SCRIPT ?= flow/eco_views.tcl
 VIEWS_SPEF_RULE = 1
 endif
+# release 2.0 is laid out from its own synthesis by release 1.0's stages, with its settings in flow/dual_settings.tcl;
+# DERIVATIVE=dual names it where the layout folder is a copy, as in the sign-off's faults
+DUAL_LAYOUT := build/dual/layout
+ifeq ($(BUILD_DIR),$(DUAL_LAYOUT))
+DERIVATIVE ?= dual
+endif
+ifeq ($(DERIVATIVE),dual)
+FLOW_SETTINGS ?= flow/dual_settings.tcl
+NETLIST ?= build/dual/synth/$(TOP).v
+SYNTH_DIR ?= build/dual/synth
+SIM_DIR ?= $(BUILD_DIR)/sim
+SIGNOFF_CONFIG ?= ldpc_decoder_dual
+COMMITTED_VIEWS ?= views/2.0
+PORT_TIMING_DOC ?= doc/port_timing_2.0.rst
+endif
 FINAL_STAGE ?= 14_finish
 GLOBAL_ROUTE_DB ?= $(BUILD_DIR)/11_global_route.odb
 SIGNOFF_CONFIG ?= ldpc_decoder
@@ -32,7 +47,8 @@ include tools/checks.mk
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 VT_LIST ?= $(SYNTH_VT)
-export BUILD_DIR THREADS VT_LIST NETLIST PNR_HOOKS
+FLOW_SETTINGS ?=
+export BUILD_DIR THREADS VT_LIST NETLIST PNR_HOOKS FLOW_SETTINGS
 
 PICTURE_WIDTH ?= 480
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -166,17 +182,20 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# the derivative's netlist has a rule of its own below
+ifneq ($(DERIVATIVE),dual)
 $(SYNTH_DIR)/$(TOP).sum: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
 	$(content_sum)
 
 $(NETLIST): $(SYNTH_DIR)/$(TOP).sum
 	$(SYNTH) > $(SYNTH_DIR)/$(TOP).log 2>&1 || { tail -20 $(SYNTH_DIR)/$(TOP).log; exit 1; }
+endif
 
 stage_script = flow/$(subst $(firstword $(subst _, ,$(1)))_,,$(1)).tcl
 
 define stage_rule
-$(BUILD_DIR)/$(1).sum: flow/settings.tcl $(call stage_script,$(1)) $(FUNC_SDC) $(PNR_HOOKS) tools/tools.mk $(2) FORCE
+$(BUILD_DIR)/$(1).sum: flow/settings.tcl $(FLOW_SETTINGS) $(call stage_script,$(1)) $(FUNC_SDC) $(PNR_HOOKS) tools/tools.mk $(2) FORCE
 	$$(content_sum)
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sum

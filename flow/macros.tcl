@@ -82,22 +82,37 @@ set channel [macros_of fakeram_256x128]
 lassign [size_of [lindex $channel 0]] channel_width channel_height
 lassign [place_pair $channel $core_lx [expr {$middle_y - $channel_height / 2}] $channel_gap] channel_lx channel_ux
 
-# bank pairs as a 2 x 2 block against the channel pair, two pairs above and two below a channel for the crossbar
+# bank pairs in a band across mid-height east of the channel pair, or as a 2 x 2 block against it
 set banks [bank_pairs [macros_of fakeregfile_64x64]]
 lassign [size_of [lindex $banks 0 0]] bank_width bank_height
-set block_lx $channel_ux
-set lower_y [expr {$middle_y - $network_gap / 2 - $bank_height}]
-set upper_y [expr {$middle_y + $network_gap / 2}]
-set x $block_lx
-foreach pair [lrange $banks 0 1] {
-  lassign [place_pair $pair $x $upper_y $bank_gap] pair_lx x
+if {$macro_plan eq "band"} {
+  set pair_width [expr {2 * $bank_width + $bank_gap}]
+  set left_over [expr {$core_ux - $channel_ux - [llength $banks] * $pair_width}]
+  if {$left_over < 0} {
+    error [format "macros: the bank band needs %.3f um more core width than the core's, outside the core" [expr {-$left_over}]]
+  }
+  set x [expr {$channel_ux + $band_west_share * $left_over}]
+  foreach pair $banks {
+    lassign [place_pair $pair $x [expr {$middle_y - $bank_height / 2}] $bank_gap] pair_lx x
+  }
+  puts [format "macros: %d channel, %d bank pairs in a band to x %.3f um, %.1f um east of it" \
+    [llength $channel] [llength $banks] $x [expr {$core_ux - $x}]]
+} else {
+  # two pairs above and two below a channel for the crossbar
+  set block_lx $channel_ux
+  set lower_y [expr {$middle_y - $network_gap / 2 - $bank_height}]
+  set upper_y [expr {$middle_y + $network_gap / 2}]
+  set x $block_lx
+  foreach pair [lrange $banks 0 1] {
+    lassign [place_pair $pair $x $upper_y $bank_gap] pair_lx x
+  }
+  set x $block_lx
+  foreach pair [lrange $banks 2 3] {
+    lassign [place_pair $pair $x $lower_y $bank_gap] pair_lx x
+  }
+  puts [format "macros: %d channel, %d bank pairs in a 2 x 2 block from x %.3f to %.3f um, %.1f um east of it" \
+    [llength $channel] [llength $banks] $block_lx $x [expr {$core_ux - $x}]]
 }
-set x $block_lx
-foreach pair [lrange $banks 2 3] {
-  lassign [place_pair $pair $x $lower_y $bank_gap] pair_lx x
-}
-puts [format "macros: %d channel, %d bank pairs in a 2 x 2 block from x %.3f to %.3f um, %.1f um east of it" \
-  [llength $channel] [llength $banks] $block_lx $x [expr {$core_ux - $x}]]
 
 # halos and pin strips
 # rows stop short of each macro, and a thin strip beside the pin edge, clear of the endcaps, is held at low density so hold buffers find room after the tree

@@ -24,6 +24,7 @@ set core_margin 1.080
 set frozen_core_size {203.796 145.530}
 
 # macros
+set macro_plan block
 set macro_grid_x 0.432
 set macro_grid_y 2.160
 set channel_gap 20.0
@@ -176,6 +177,13 @@ proc read_stage {stage {corners slow}} {
 proc save_stage {stage} {
   write_db $::build/$stage.odb
   write_def $::build/$stage.def
+}
+
+# a derivative's own settings, named by the make rules of its layout
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach file $::env(FLOW_SETTINGS) {
+    source $file
+  }
 }
 
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {

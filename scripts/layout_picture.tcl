@@ -5,7 +5,7 @@ foreach vt $::env(VT_LIST) {
 }
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
-read_def $::env(BUILD_DIR)/final.def
+read_def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$::env(BUILD_DIR)/final.def"}]
 
 set block [ord::get_db_block]
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 480}]
@@ -13,6 +13,7 @@ set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 48
 # highlight group of each unit, by the top instance name
 set units {
   g_unit 0 "column unit, green"
+  g_unit1 7 "second column unit, blue"
   g_bank 1 "check banks, yellow"
   u_store 2 "decision store, cyan"
   u_output 3 "output formatter, magenta"
@@ -37,6 +38,9 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} continue
   set name [$inst getName]
   regsub {[.\\\[].*} $name {} prefix
+  if {[regexp {^g_unit\\?\[1\\?\]} $name]} {
+    set prefix g_unit1
+  }
   if {[dict exists $group_of $prefix]} {
     dict set unit $name [dict get $group_of $prefix]
   }
