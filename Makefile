@@ -29,6 +29,10 @@ SIM_DIR ?= $(BUILD_DIR)/sim
 SIGNOFF_CONFIG ?= ldpc_decoder_dual
 COMMITTED_VIEWS ?= views/2.0
 PORT_TIMING_DOC ?= doc/port_timing_2.0.rst
+PIN_DOCS ?= doc/pins_2.0.csv doc/pin_groups_2.0.rst doc/outline_2.0.rst
+# the views read the parasitics of sign-off's extraction, as release 1.1's do
+VIEWS_SCRIPT ?= flow/eco_views.tcl
+VIEWS_SPEF_RULE = 1
 endif
 FINAL_STAGE ?= 14_finish
 GLOBAL_ROUTE_DB ?= $(BUILD_DIR)/11_global_route.odb
@@ -37,6 +41,7 @@ SIGNOFF_INPUTS = $(NETLIST)
 COMMITTED_VIEWS ?= views
 VIEWS_SCRIPT ?= flow/views.tcl
 PORT_TIMING_DOC ?= doc/port_timing.rst
+PIN_DOCS ?= doc/pins.csv doc/pin_groups.rst doc/outline.rst
 SYNTH_DIR ?= build/synth
 FUNC_SDC := constraints/func.sdc
 MACROS := fakeregfile_64x64 fakeram_256x128
@@ -122,10 +127,10 @@ $(VIEWS_DIR)/check/%.hand_off.txt: $(VIEWS_DIR)/$(TOP).%.sdc scripts/sdc_slack.t
 # the LEF's pins against the DEF and its obstructions against the reserved M7 stripes, and the pin tables
 lef-check: $(VIEWS_DIR)/$(TOP).slow.lib
 	python3 scripts/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(BUILD_DIR)/final.def
-	python3 scripts/pin_table.py $(BUILD_DIR)/final.def doc/pins.csv doc/pin_groups.rst doc/outline.rst --check
+	python3 scripts/pin_table.py $(BUILD_DIR)/final.def $(PIN_DOCS) --check
 
 pin-table: $(BUILD_DIR)/$(FINAL_STAGE).odb
-	python3 scripts/pin_table.py $(BUILD_DIR)/final.def doc/pins.csv doc/pin_groups.rst doc/outline.rst
+	python3 scripts/pin_table.py $(BUILD_DIR)/final.def $(PIN_DOCS)
 
 # the Liberty models against the block's own timing of the port paths, in mode func; a model may be at most 1 ps
 # optimistic, and up to 25 ps pessimistic, since its hold arcs on the sd_ inputs left up to 17 ps less slack on the
@@ -157,7 +162,7 @@ picture: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	PICTURE=$(BUILD_DIR)/layout.png DENSITY_PICTURE=$(BUILD_DIR)/routing_density.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
-# the whole sign-off: release 1.0, then the ECO on its database, each by the command and the project's own checks
+# the whole sign-off: release 1.0, then the ECO on its database, then release 2.0, each by the command and the project's own checks
 # the sub-makes stand on lines of their own, so that make -n doesn't start a sign-off run
 # SIGNOFF_FLAGS takes --record or --release; the views come first, since sign-off compares the committed ones with them
 SIGNOFF_FLAGS ?=
@@ -165,8 +170,18 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@rm -f build/signoff.failed
 	$(MAKE) signoff-layout BUILD_DIR=build/layout || touch build/signoff.failed
+	$(MAKE) release-1-check || touch build/signoff.failed
 	$(MAKE) signoff-layout BUILD_DIR=$(ECO_LAYOUT) || touch build/signoff.failed
+	$(MAKE) signoff-layout BUILD_DIR=$(DUAL_LAYOUT) || touch build/signoff.failed
 	@test ! -e build/signoff.failed || { echo "sign-off did not pass"; exit 1; }
+
+# release 1.0's stages are shared with release 2.0, and must still give the final DEF of run release_1
+RELEASE_1_DEF_SUM := 5eaa0f85b85de5f8e26d259d36f0c97e682543253a9b57a833232a9b743f2118
+.PHONY: release-1-check
+release-1-check: build/layout/14_finish.odb
+	@echo "$(RELEASE_1_DEF_SUM)  build/layout/final.def" | sha256sum --check --quiet \
+	  || { echo "release 1.0's final DEF is not that of run release_1"; exit 1; }
+	@echo "release 1.0's final DEF has the content sum of run release_1"
 
 signoff-layout:
 	$(MAKE) $(SIGNOFF_INPUTS) views
@@ -266,8 +281,9 @@ unit-test:
 bench-check:
 	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out build/signoff_ci
 
+EARLY_OUT ?= build/signoff_early$(if $(DERIVATIVE),_$(DERIVATIVE))
 early: $(BUILD_DIR)/9_repair_timing.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/9_repair_timing.def --out build/signoff_early
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --early $(BUILD_DIR)/9_repair_timing.def --out $(EARLY_OUT)
 
 SIM_DIR ?= build/sim
 GATE_MODELS := tb/models/fakeregfile_64x64.v tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.sv
@@ -397,6 +413,13 @@ $(DUAL_SYNTH_DIR)/$(TOP).sum: $(DUAL_SRC)/applied $(FUNC_SDC) tools/synth.tcl to
 $(DUAL_NETLIST): RTL_FILES := $(addprefix $(DUAL_SRC)/,$(RTL_FILES))
 $(DUAL_NETLIST): $(DUAL_SYNTH_DIR)/$(TOP).sum
 	$(SYNTH) > $(DUAL_SYNTH_DIR)/$(TOP).log 2>&1 || { tail -20 $(DUAL_SYNTH_DIR)/$(TOP).log; exit 1; }
+
+# the derivative's stitched netlist against its own RTL, in a folder of its own so that both flows can run side by side
+ifeq ($(DERIVATIVE),dual)
+EQUIV_DIR = $(realpath build)/equiv_dual
+equiv: RTL_FILES := $(addprefix $(DUAL_SRC)/,$(RTL_FILES))
+equiv: $(DUAL_SRC)/applied
+endif
 
 # the two-unit copy's bench in CI, beside the releases'
 DUAL_CI_CHECKS ?= lock,design,bench

@@ -7,3 +7,6 @@ set frozen_core_size {218.160 155.790}
 set macro_plan band
 set bank_gap 20.0
 set band_west_share 0.5
+
+# the rows below the channel pair kept free, so that the units stay east of the channel macros
+set channel_keepouts below

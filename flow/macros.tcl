@@ -114,6 +114,19 @@ if {$macro_plan eq "band"} {
     [llength $channel] [llength $banks] $block_lx $x [expr {$core_ux - $x}]]
 }
 
+# rows beside the channel pair kept free in global placement, so that the column units stay east of it
+# the blockage is soft, since the taps in these rows are fixed and a hard one fails the placement check
+set channel_ly [tcl::mathfunc::min {*}[lmap inst $channel { expr {double([[$inst getBBox] yMin]) / $dbu} }]]
+set channel_uy [tcl::mathfunc::max {*}[lmap inst $channel { expr {double([[$inst getBBox] yMax]) / $dbu} }]]
+foreach side $channel_keepouts {
+  switch $side {
+    below { set box [list $core_lx $core_ly $channel_ux [expr {$channel_ly - $macro_halo}]] }
+    above { set box [list $core_lx [expr {$channel_uy + $macro_halo}] $channel_ux $core_uy] }
+  }
+  create_blockage -region $box -soft
+  puts [format "macros: rows %s the channel pair kept free, (%.1f %.1f) to (%.1f %.1f) um" $side {*}$box]
+}
+
 # halos and pin strips
 # rows stop short of each macro, and a thin strip beside the pin edge, clear of the endcaps, is held at low density so hold buffers find room after the tree
 foreach inst [concat $channel {*}$banks] {

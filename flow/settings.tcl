@@ -25,6 +25,7 @@ set frozen_core_size {203.796 145.530}
 
 # macros
 set macro_plan block
+set channel_keepouts {}
 set macro_grid_x 0.432
 set macro_grid_y 2.160
 set channel_gap 20.0

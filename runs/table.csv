@@ -34,3 +34,9 @@ eco_signoff_1,ECO sign-off,43.7,0.0,52.4,2.7,0,0,11232,54.1,eco_signoff_1.rst
 eco_views_1,views,43.7,0.0,49.5,2.7,,,,,eco_views_1.rst
 release_1_1,release sign-off,43.7,0.0,52.4,2.7,0,0,11232,54.1,release_1_1.rst
 eco_drc_draws,drc draws,,,,,,0,,,eco_drc_draws.rst
+dual_synthesis,synthesis,,,,,,,10955,46.0,dual_floorplan.rst
+dual_band,global route,36.1,0.0,,8.4,0,,13405,53,dual_floorplan.rst
+dual_band_23,global route,37.4,0.0,,7.7,0,,13280,53,dual_floorplan.rst
+dual_band_keepout,global route,27.1,0.0,,9.1,0,,13417,53,dual_floorplan.rst
+dual_block,global route,20.4,0.0,,10.1,0,,13384,53,dual_floorplan.rst
+dual_block_keepout,global route,16.2,0.0,,8.5,0,,13383,53,dual_floorplan.rst

@@ -52,6 +52,18 @@ puts [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core %.1f x 
   [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area \
   [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 
+# outline as frozen at the first floorplan
+if {[llength $frozen_core_size]} {
+  lassign $frozen_core_size frozen_width frozen_height
+  if {[$core dx] != round($frozen_width * $dbu) || [$core dy] != round($frozen_height * $dbu)} {
+    fail [format "core %.3f x %.3f um is not the frozen outline of %.3f x %.3f um" \
+      [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $frozen_width $frozen_height]
+  }
+}
+set die [$block getDieArea]
+puts [format "die: %.3f x %.3f um, %.0f um2" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
+  [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+
 # M7 tracks
 set layer [$tech findLayer $bus_layer]
 if {[$layer getDirection] ne "VERTICAL"} {

@@ -1,0 +1,2 @@
+# a trial of the floorplan comparison: wider gaps in the bank band
+set bank_gap 23.0
