@@ -268,9 +268,21 @@ clean:
 	rm -rf $(BUILD_DIR) $(SYNTH_DIR)
 
 # the test command: model, unit benches, the bench with its mutants, the flow through placement with its checks,
-# equivalence of the placed netlist and the early sign-off of the placed layout
+# equivalence of the placed netlist and the early sign-off of the placed layout, for release 1.x and release 2.0 side by side
 test: ci
-ci: model-test unit-test bench-check eco-bench-check check-floorplan equiv early
+ci: model-test unit-test
+	$(MAKE) -j2 ci-release ci-dual
+
+.PHONY: ci-release ci-dual flow-check
+ci-release:
+	$(MAKE) bench-check eco-bench-check
+	$(MAKE) flow-check
+
+ci-dual:
+	$(MAKE) dual-bench-check
+	$(MAKE) flow-check DERIVATIVE=dual BUILD_DIR=$(DUAL_LAYOUT)
+
+flow-check: check-floorplan equiv early
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
@@ -422,7 +434,7 @@ equiv: $(DUAL_SRC)/applied
 endif
 
 # the two-unit copy's bench in CI, beside the releases'
-DUAL_CI_CHECKS ?= lock,design,bench
+DUAL_CI_CHECKS ?= lock,design,bench,coverage,mutants
 dual-bench-check: $(DUAL_SRC)/applied
 	signoff run signoff/$(TOP)_dual.toml --only $(DUAL_CI_CHECKS) --out build/signoff_ci_dual
 

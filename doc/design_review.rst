@@ -9,7 +9,8 @@ corrected architecture. Row A1 records a later change to the architecture, and t
 changed plan was reviewed again (section Changed plan). Rows U1 to U3 are the faults
 found when the sizing was reviewed against the first synthesis (section One column
 unit). Rows E1 to E5 and C1 to C6 are the faults found in the two reviews of the counter
-ECO of release 1.1 (section Counter ECO). Every fix is part of the
+ECO of release 1.1 (section Counter ECO). Rows D1 to D8 are the findings of the two
+reviews of the two-unit derivative, release 2.0 (section Two-unit derivative). Every fix is part of the
 ldpc_decoder specification or the ldpc_decoder interface. Bench runs are named by their
 test (test=NAME).
 
@@ -455,3 +456,97 @@ cases in fabric cycles, and gave rows C1 to C6.
      - The specification counts 65 registers (the pending flag included), and the ECO's
        chains are measured on its layout.
      - The scan stage's report and the scan flush of the ECO layout
+
+
+Two-unit derivative
+===================
+
+Release 2.0 runs two column units, in an outline of its own, with release 1.1's function.
+Its plan was reviewed before the derivative's work began and gave rows D1 and D2. A
+second review, by working cases through the two-unit copy of the RTL and its bench,
+gave rows D3 to D8. It found no fault in the schedule, the forwarding window, the bank
+ports, the crossbar, the decision store's halves, the output formatter, the channel
+fetch, the iteration boundary, the sample counters, resets, scan, pins or the grid at
+two units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The two-unit congestion figure of run signoff_2 covered the whole core. The
+       network region's own figure was not known, and with the band placed freely it
+       read 1.08%, over the limit of 1%, because unit 1 reached west under the channel
+       pair and the region took in the supply stacks over the east channel macro.
+     - serious
+     - The floorplan was chosen at global route from five layouts of the same netlist.
+       The band stays, and the rows below the channel pair are kept free in global
+       placement, which gives 0.71%. The outline was not enlarged.
+     - Run dual_floorplan, and ``make congestion`` on the final layout
+   * - D2
+     - The plan kept the scan port count and also listed the chain count among the
+       derivative's own settings. Any other count leaves scan outputs tied low or chains
+       without a port.
+     - minor
+     - The count stays 38 core and 2 fabric chains, and only the chains' balance is the
+       derivative's (522 and 455 flops).
+     - The scan flush of all 40 chains, and the placement check's chain table
+   * - D3
+     - CI ran none of the derivative's checks. Changing ``fetch_b <= fetch_b_wait &&
+       !kill`` to ``fetch_b <= fetch_event`` in the sequencer changes nothing at one unit,
+       where ``fetch_b`` drives no logic, so it would land unseen. At two units both units
+       fetch in one cycle, and test=workload stops at 9.33 us on the channel macro's
+       one-access check.
+     - serious
+     - ``make ci`` runs the derivative's bench checks, its flow through global placement,
+       its equivalence proof and its early sign-off beside release 1.x's.
+     - CI (``make ci``)
+   * - D4
+     - The derivative's CI ran its bench only. The release's mutants and coverage run on
+       the one-unit build, where the logic used only at two units (the second fetch, the
+       second unit's formatter entries, the second store half, the crossbar's four
+       ports) is constant or absent, so no mutant is ever drawn in it. Survivor 96 of
+       release 1.0 (``fetched`` in the channel buffer) reaches the output at two units.
+     - minor
+     - The derivative's CI runs coverage and mutants on the two-unit copy, and the
+       proofs of release 1.x are run again at two units.
+     - Run dual_bench and CI
+   * - D5
+     - The two flows could not run side by side. The equivalence folder was fixed and
+       emptied by each run, the early sign-off always read release 1.0's configuration,
+       and the equivalence reference was the one-unit RTL.
+     - minor
+     - The derivative's equivalence has its own folder and takes the two-unit copy as its
+       reference, and the early sign-off reads the configuration of the layout in hand.
+     - CI, where both flows run at once
+   * - D6
+     - The locked files hold rtl/, tb/ and the limits, not the patches and run list that
+       make the derivative. A hunk added to the bench patch could change the printed
+       iteration figure that the goal judges, and the lock would still pass.
+     - minor
+     - Open. The locked set is kept outside the project. The bench patch and the
+       derivative's design file are committed and listed in the release notes with the
+       commit that signed them off.
+     - None in the project
+   * - D7
+     - The derivative's outline is not in its locked limits, which hold only the die's
+       ceiling of 35,500 um2. A core of 219.78 x 157.14 um (45.3%) would pass the
+       floorplan check and the die limit after integration had planned for another
+       outline.
+     - minor
+     - The layout targets check holds the core to the outline frozen in the settings
+       (218.160 x 155.790 um), and the integration notes give the die.
+     - ``make layout-targets``, seen to fail once on a changed outline
+   * - D8
+     - None fails. The plan gave about 3% of room under the die ceiling, and the
+       derivative's synthesis leaves 2.0% (a die of 34,800 um2), because the counters and
+       the new synthesis add 149 um2, not 50.
+     - none
+     - The specification gives the measured figures.
+     - Run dual_floorplan
+
