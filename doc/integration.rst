@@ -4,9 +4,10 @@ ldpc_decoder integration notes
 
 ldpc_decoder is delivered as a flat ASAP7 hard macro with ten SRAM macros inside it. The
 controller places four instances, and each one is a self-contained block with its own
-core and fabric clocks and resets. The block has one column unit, so an iteration takes
-2,304 core cycles. Its function and ports are specified in the ldpc_decoder specification
-and the ldpc_decoder interface.
+core and fabric clocks and resets. Releases 1.0 and 1.1 have one column unit, so an
+iteration takes 2,304 core cycles. Release 2.0 has two, and an iteration takes 1,152
+cycles. The function and ports are specified in the ldpc_decoder specification and the
+ldpc_decoder interface.
 
 The layout figures below come from the released layout and name the run that measured
 them. The pin, outline and port timing tables are generated from that layout by the
@@ -38,6 +39,43 @@ integration sees are these:
 - The fabric scan chains (38 and 39) hold 455 flops each in place of 422 and 423.
 
 Release 1.0's views stay buildable by ``make views`` and are committed in ``views/``.
+
+Release 2.0
+===========
+
+Release 2.0 is release 1.1's function with two column units (specification, section
+Release 2.0). Its ports, pin order, clocks, modes, register map and scan ports are
+those of release 1.1, but it is a different macro: a larger outline, other pin
+positions, other port timing and other views, under the same cell name ``ldpc_decoder``.
+A chip therefore takes either release 1.x or release 2.0, never both, since the two
+LEF and Liberty cells would have one name.
+
+- The views are committed in ``views/2.0/`` and built by ``make views
+  BUILD_DIR=build/dual/layout`` into ``build/dual/layout/views/``. Its SPEF is sign-off's
+  extraction, as release 1.1's.
+- The die is 220.320 x 157.950 um (34,800 um2). The pins keep their edges and their
+  order, with positions scaled to the outline. The tables below are generated from
+  release 2.0's layout (``make pin-table BUILD_DIR=build/dual/layout``).
+- The core_clk tree's insertion delay at SS is 234 ps (sign-off's mean, run
+  dual_signoff_1), against 232 ps in release 1.1.
+- The core scan chains hold 521 or 522 flops and the fabric chains 455.
+- The block draws about 105 mW at the workload's activity, where release 1.x draws
+  95 mW (estimates, runs dual_signoff_1 and signoff_4). The supply straps on M8 and M9
+  keep release 1.0's pitch.
+
+.. include:: outline_2.0.rst
+
+.. include:: pin_groups_2.0.rst
+
+.. csv-table:: Signal pins of release 2.0
+   :file: pins_2.0.csv
+   :header-rows: 1
+   :widths: 22 14 12 12 20 20
+
+The port timing of release 2.0, in the form of section Port budgets (``make
+timing-table BUILD_DIR=build/dual/layout``):
+
+.. include:: port_timing_2.0.rst
 
 Hand-off views
 ==============

@@ -926,6 +926,12 @@ nearest the requirements' estimate of about 50,000 cells.
    * - cell and macro area, one unit (LEF)
      -
      - 13,649 um2 (8,968 um2 of cells, run floor_3)
+   * - total with two units and the counters (release 2.0)
+     -
+     - 74,101 cells, 20,739 registers
+   * - cell and macro area, release 2.0 (Liberty / LEF)
+     -
+     - 15,541 / 15,637 um2 (10,955 um2 of cells, run dual_floorplan)
 
 The one-unit figures come from the synthesis of the frozen RTL at the SS corner with LVT
 and RVT cells and the macros' models, before layout, and include the macros (4,586 um2
@@ -1393,4 +1399,100 @@ keeps DONE_COUNT fails, and the two designs differ only for beats sent 2.4 to 4.
 fab_rst_n falls, where the release counts the codeword and the mutant does not. The
 interface leaves a beat sent while fab_rst_n is low counted or not, so no test that
 follows it can tell them apart. This is simulated at whole core cycles, not proved.
+
+Release 2.0: two column units
+=============================
+
+Release 2.0 is a derivative of release 1.1 with two column units, so an iteration takes
+1,152 cycles (1.09 us at 1.06 GHz), the throughput that the requirements plan. Its
+function, ports, clocks, modes, memories and targets are those of release 1.1. It has
+its own outline and layout, and it is built from its RTL, not by ECO. Releases 1.0 and
+1.1 stay as released and build from the same checkout.
+
+Sources
+-------
+
+``dual/rtl.patch`` sets ``COLUMN_UNITS`` to 2 in ``ldpc_pkg``. make copies rtl/ and tb/
+to ``build/dual/src``, applies ``eco/rtl.patch``, ``eco/tb.patch`` and then
+``dual/rtl.patch``, and synthesizes the copy. The bench is release 1.1's, whose windows
+and bounds scale with ``COLUMN_UNITS``. Its sign-off configuration is
+``signoff/ldpc_decoder_dual.toml``, with the locked limits of level ``ldpc_decoder_dual``
+and the design file ``dual/design.json``.
+
+The second unit reads the channel macro one cycle after the first, serves the odd
+columns, and keeps its own half of the decision store. Every bank is then read and
+written in every cycle, and the crossbar serves four ports. These paths are described in
+the sections above with their two-unit values.
+
+Outline
+-------
+
+The core was sized once, from the derivative's synthesis at 46%, and frozen: (10,955 um2
+of cells + 4,682 um2 of macros by LEF) / 0.46 gives a core of 218.160 x 155.790 um
+(33,987 um2, 1.400:1) inside a die of 220.320 x 157.950 um with 1.08 um margins
+(34,800 um2, 2.0% under the limit of 35,500 um2). The layout targets check holds the core
+to this outline.
+
+Floorplan
+---------
+
+The channel pair stands at mid-west as in release 1.0. The four bank pairs stand in a
+band across mid-height, east of the channel pair, with 20 um gaps (the snapped band
+leaves 8.6 um west and 7.0 um east of it). The rows below the channel pair, 53.6 x
+33.6 um, are kept free in global placement by a soft blockage, so that the column units
+stay east of the channel macros. The placer puts both units below the band, unit 1 to
+the west of unit 0, the crossbar below the middle of the band, the decision store above
+the band and the output formatter at the north-east, above the ``dec_`` pins. This
+floorplan was chosen at global route from five (run dual_floorplan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Contents
+   * - west
+     - The channel pair at mid-height with the loader, channel fetch and symbol select
+       between the macros, the ``sd_`` pins beside it, and the kept-free rows below it
+   * - centre
+     - The bank band, each bank's forwarding, merge and write-back between its pair's
+       pin edges
+   * - south
+     - Unit 1 at about (95, 29) um, the crossbar at (131, 47) um and unit 0 at
+       (164, 26) um
+   * - north
+     - The decision store's halves at (52, 136) and (193, 118) um, the register block
+       and sequencer below the ``ahb_`` pins, and the output formatter at (153, 120) um
+
+The network region of section Network region spans both units, the crossbar and the
+band, (58.1, 6.6) to (209.3, 103.8) um, 44% of the core. Its figure after global routing
+is 0.71% (run dual_signoff_1).
+
+Scan
+----
+
+The scan port count is release 1.x's: 38 core chains and 2 fabric chains. The core
+chains hold 521 or 522 flops and the fabric chains 455, against 800.
+
+Figures
+-------
+
+================================  =========================  ==========
+Figure                            Value                      Run
+================================  =========================  ==========
+iteration_cycles                  1,152                      dual_signoff_1
+setup, func SS / TT / FF          +37.2 / +194.1 / +264.7 ps  dual_signoff_1
+setup, shift SS                   +6.65 ns                   dual_signoff_1
+hold, FF / TT / SS                +5.2 / +17.8 / +32.0 ps    dual_signoff_1
+clock skew / port register skew   26.2 / 14.7 ps             dual_signoff_1
+insertion delay, core_clk, SS     234 ps                     dual_signoff_1
+power (estimate)                  104.9 mW                   dual_signoff_1
+static IR drop, VDD (estimate)    0.88%                      dual_signoff_1
+placed cells, cell area           82,404, 13,251 um2         dual_signoff_1
+utilization                       53.3%                      dual_signoff_1
+congestion, network region        0.71%, no overflow         dual_signoff_1
+================================  =========================  ==========
+
+The SRAM paths rest on typical-only timing views, and power and IR drop on the macro
+power estimates.
 

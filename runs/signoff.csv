@@ -15,6 +15,23 @@ ldpc_decoder,setup_slack_ns,0.043667
 ldpc_decoder,synth_cells,58888
 ldpc_decoder,timed_endpoints,76710
 ldpc_decoder,wire_length_um,358919
+ldpc_decoder_dual,bench_column_units,2
+ldpc_decoder_dual,bench_iteration_cycles,1152
+ldpc_decoder_dual,cell_area_um2,13251.3
+ldpc_decoder_dual,column_units,2
+ldpc_decoder_dual,core_area_um2,33987.1
+ldpc_decoder_dual,die_area_um2,34799.5
+ldpc_decoder_dual,excepted_endpoints,304
+ldpc_decoder_dual,exceptions,17
+ldpc_decoder_dual,hold_slack_ns,0.005177
+ldpc_decoder_dual,iteration_cycles,1152
+ldpc_decoder_dual,max_delays_ns,13.443
+ldpc_decoder_dual,period_ns,0.943
+ldpc_decoder_dual,power_mw,104.869
+ldpc_decoder_dual,setup_slack_ns,0.037174
+ldpc_decoder_dual,synth_cells,74091
+ldpc_decoder_dual,timed_endpoints,84970
+ldpc_decoder_dual,wire_length_um,407536
 ldpc_decoder_eco,bench_column_units,1
 ldpc_decoder_eco,bench_iteration_cycles,2304
 ldpc_decoder_eco,cell_area_um2,11231.7

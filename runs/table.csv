@@ -40,3 +40,4 @@ dual_band_23,global route,37.4,0.0,,7.7,0,,13280,53,dual_floorplan.rst
 dual_band_keepout,global route,27.1,0.0,,9.1,0,,13417,53,dual_floorplan.rst
 dual_block,global route,20.4,0.0,,10.1,0,,13384,53,dual_floorplan.rst
 dual_block_keepout,global route,16.2,0.0,,8.5,0,,13383,53,dual_floorplan.rst
+dual_signoff_1,sign-off,37.2,0.0,,5.2,0,0,13251,53.3,dual_signoff_1.rst
