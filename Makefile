@@ -400,3 +400,8 @@ proofs:
 .PHONY: reset-bench
 reset-bench: $(ECO_SRC)/applied
 	sh tests/resets/run.sh
+
+# the same on the two-unit copy
+.PHONY: dual-reset-bench
+dual-reset-bench: $(DUAL_SRC)/applied
+	RESET_SRC=$(DUAL_SRC) RESET_DESIGN=dual/design.json RESET_OUT=$(DUAL_DIR)/resets sh tests/resets/run.sh

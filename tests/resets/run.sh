@@ -1,25 +1,36 @@
 #!/bin/sh
 # Runs the done-counter reset bench in Verilator from the project root, on the patched RTL
-# (make eco-src first), on a copy whose done synchronizer output is not reset, and on a
-# control whose fabric reset leaves DONE_COUNT, which must fail.
+# (make eco-src or make dual-src first), on a copy whose done synchronizer output is not
+# reset, and on a control whose fabric reset leaves DONE_COUNT, which must fail.
 set -u
 
-src=build/eco/src
-out=build/resets
+# RESET_SRC, RESET_DESIGN and RESET_OUT choose another patched copy, such as the two-unit one
+src=${RESET_SRC:-build/eco/src}
+design=${RESET_DESIGN:-eco/design.json}
+out=${RESET_OUT:-build/resets}
 status=0
 mkdir -p "$out"
 
 if [ ! -f "$src/applied" ]; then
-  echo "$src is missing, run make eco-src"
+  echo "$src is missing, run make eco-src or make dual-src"
   exit 1
 fi
 
-# the patched copy's RTL, as the ECO's design file lists it
-files=$(python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+# the patched copy's RTL, as its design file lists it
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 if [ -z "$files" ]; then
-  echo "eco/design.json lists no RTL files"
+  echo "$design lists no RTL files"
   exit 1
 fi
+
+# the edits below change files of $src, so a design file of another copy would mix two copies
+for f in $files; do
+  case $f in
+    "$src"/rtl/*) ;;
+    *) echo "$design lists $f, which is not in $src/rtl"; exit 1 ;;
+  esac
+done
+echo "$src: COLUMN_UNITS = $(sed -n 's/.*COLUMN_UNITS = \([0-9]*\);.*/\1/p' "$src/rtl/ldpc_pkg.sv")"
 
 . tests/edit.sh
 
