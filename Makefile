@@ -389,12 +389,19 @@ include tools/faults.mk
 
 # proofs of the unreached logic and the equivalent mutants of releases 1.0 and 1.1, outside CI
 PROOF_SECONDS ?= 1200
-.PHONY: proofs
+PROOF_RTL ?= rtl
+PROOF_OUT ?= build/formal
+PROOF_SETTINGS = PROOF_SECONDS=$(PROOF_SECONDS) PROOF_RTL=$(PROOF_RTL) PROOF_OUT=$(PROOF_OUT)
+.PHONY: proofs dual-proofs
 
 proofs:
-	@status=0; PROOF_SECONDS=$(PROOF_SECONDS) sh tests/formal/run.sh || status=1; \
-	  PROOF_SECONDS=$(PROOF_SECONDS) sh tests/formal/run_order.sh || status=1; \
-	  PROOF_SECONDS=$(PROOF_SECONDS) sh tests/formal/survivors.sh || status=1; exit $$status
+	@status=0; $(PROOF_SETTINGS) sh tests/formal/run.sh || status=1; \
+	  $(PROOF_SETTINGS) sh tests/formal/run_order.sh || status=1; \
+	  $(PROOF_SETTINGS) sh tests/formal/survivors.sh || status=1; exit $$status
+
+# the same proofs on the two-unit copy, with their changed copies under build/dual/formal
+dual-proofs: $(DUAL_SRC)/applied
+	$(MAKE) --no-print-directory proofs PROOF_RTL=$(DUAL_SRC)/rtl PROOF_OUT=$(DUAL_DIR)/formal
 
 # the done counter around a fabric reset, on the patched RTL, on seed 3's survivor 100 and on a control, outside CI
 .PHONY: reset-bench

@@ -3,21 +3,23 @@
 # as its .sby file or its miter line below expects.
 set -u
 
-out=build/formal/order
+rtl=${PROOF_RTL:-rtl}
+formal=${PROOF_OUT:-build/formal}
+out=$formal/order
 seconds=${PROOF_SECONDS:-1200}
 status=0
 mkdir -p "$out"
 
 . tests/formal/prove.sh
 
-edit rank_reversed rtl/smallest_four.sv 's/rank\[b\] + 4.(ahead\[a\]\[b\]);/rank[b] + 4'"'"'(ahead[b][a]);/'
-edit tie_dropped rtl/smallest_four.sv 's/ahead\[a\]\[b\] = dev\[a\] <= dev\[b\];/ahead[a][b] = dev[a] < dev[b];/'
-edit rank_shifted rtl/smallest_four.sv 's/rank\[b\] + 4.(ahead\[a\]\[b\]);/rank[b] + 4'"'"'(ahead[a][b] || a == b);/'
-edit order_reversed rtl/smallest_four.sv 's/if (rank\[b\] == 4.(k)) begin/if (rank[b] == 4'"'"'(3 - k)) begin/'
-edit rotated rtl/check_crossbar.sv 's/port_dev\[2\*u\] = unit_dev0\[u\];/port_dev[2*u] = {unit_dev0[u][8:0], unit_dev0[u][35:9]};/'
-edit later_in_first rtl/sequencer.sv "s/iss_first_iter <= cur.iter == 5'd1;/iss_first_iter <= cur.iter == 5'd2;/"
-edit old_in_first rtl/sequencer.sv "s/bank_old\[b\] <= cur.iter != 5'd1;/bank_old[b] <= cur.iter != 5'd2;/"
-edit no_first_slot rtl/sequencer.sv 's/iss.first_slot <= cur.first;/iss.first_slot <= 1'"'"'b0;/'
+edit rank_reversed "$rtl/smallest_four.sv" 's/rank\[b\] + 4.(ahead\[a\]\[b\]);/rank[b] + 4'"'"'(ahead[b][a]);/'
+edit tie_dropped "$rtl/smallest_four.sv" 's/ahead\[a\]\[b\] = dev\[a\] <= dev\[b\];/ahead[a][b] = dev[a] < dev[b];/'
+edit rank_shifted "$rtl/smallest_four.sv" 's/rank\[b\] + 4.(ahead\[a\]\[b\]);/rank[b] + 4'"'"'(ahead[a][b] || a == b);/'
+edit order_reversed "$rtl/smallest_four.sv" 's/if (rank\[b\] == 4.(k)) begin/if (rank[b] == 4'"'"'(3 - k)) begin/'
+edit rotated "$rtl/check_crossbar.sv" 's/port_dev\[2\*u\] = unit_dev0\[u\];/port_dev[2*u] = {unit_dev0[u][8:0], unit_dev0[u][35:9]};/'
+edit later_in_first "$rtl/sequencer.sv" "s/iss_first_iter <= cur.iter == 5'd1;/iss_first_iter <= cur.iter == 5'd2;/"
+edit old_in_first "$rtl/sequencer.sv" "s/bank_old\[b\] <= cur.iter != 5'd1;/bank_old[b] <= cur.iter != 5'd2;/"
+edit no_first_slot "$rtl/sequencer.sv" 's/iss.first_slot <= cur.first;/iss.first_slot <= 1'"'"'b0;/'
 
 # miter SMALLEST_FOUR STEP RANK OUTPUTS EXPECT: each output of the kept_order miter
 # separately, with ABC's dsat; pass needs every output unsatisfiable
@@ -51,14 +53,14 @@ miter() {
   [ "$ok" -eq 0 ] || status=1
 }
 
-miter rtl/smallest_four.sv 0 0 210 pass
+miter "$rtl/smallest_four.sv" 0 0 210 pass
 miter "$out/rank_reversed/smallest_four.sv" 0 0 210 fail
 for rank in 0 1 2 3; do
-  miter rtl/smallest_four.sv 1 "$rank" 1 pass
+  miter "$rtl/smallest_four.sv" 1 "$rank" 1 pass
 done
 miter "$out/tie_dropped/smallest_four.sv" 1 1 1 fail
 miter "$out/rank_shifted/smallest_four.sv" 1 0 1 fail
-miter rtl/smallest_four.sv 2 0 1 pass
+miter "$rtl/smallest_four.sv" 2 0 1 pass
 miter "$out/order_reversed/smallest_four.sv" 2 0 1 fail
 
 prove tests/formal/entry_route.sby release control
