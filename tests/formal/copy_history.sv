@@ -29,7 +29,10 @@ module copy_history
   end
 
   // Invariants of the schedule, asserted beside the two written checks so that all of them
-  // are inductive over 18 cycles.
+  // are inductive over 18 cycles. With one unit a slot takes 128 positions, the two block
+  // columns one after the other, and with two units 64, both columns at once.
+  localparam logic [6:0] PLANNED = COLUMN_UNITS == 1 ? 7'd124 : 7'd60;
+
   logic [6:0] position;
   logic       decoding;
   logic       second_slot;
@@ -57,7 +60,7 @@ module copy_history
       cur_slot : assert (!u_sequencer.run || u_sequencer.cur.slot < (u_sequencer.cur.output_pass ? 5'd16 : 5'd18));
       nxt_slot : assert (!u_sequencer.nxt.valid || u_sequencer.nxt.slot < (u_sequencer.nxt.output_pass ? 5'd16 : 5'd18));
       nxt_plan : assert (!(u_sequencer.nxt.valid && !u_sequencer.nxt.output_pass) || plan_consistent(u_sequencer.nxt));
-      nxt_late : assert (!u_sequencer.nxt.valid || position > 7'd124);
+      nxt_late : assert (!u_sequencer.nxt.valid || position > PLANNED);
       nxt_next : assert (!(u_sequencer.nxt.valid && !u_sequencer.nxt.output_pass && u_sequencer.nxt.iter != 5'd1)
         || (decoding && (u_sequencer.nxt.first ? u_sequencer.cur.last && u_sequencer.cur.iter + 5'd1 == u_sequencer.nxt.iter
                                                 : !u_sequencer.cur.last && u_sequencer.cur.iter == u_sequencer.nxt.iter)));
@@ -148,7 +151,7 @@ module copy_history
       for (int h = 0; h < 2; h++) begin
         for (int i = 0; i < 2; i++) begin
           if (u_sequencer.slot_row[h][i] == 2'(b)) begin
-            hit_position = {1'(h), tracked - u_sequencer.slot_shift[h][i]};
+            hit_position = {COLUMN_UNITS == 1 ? 1'(h) : 1'b0, tracked - u_sequencer.slot_shift[h][i]};
           end
         end
       end

@@ -38,31 +38,33 @@ module crossbar_miter
   // the port routes as the sequencer issues them
 `include "sequencer_harness.svh"
 
-  // The column unit carries the valid flag and the route. Its entries and syndrome terms
+  // The column units carry the valid flag and the route. Their entries and syndrome terms
   // are left free, so the datapath drops out of the proof.
-  column_unit #(
-    .TAG_W(TAG_W)
-  ) u_column (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_valid(unit_valid[0]),
-    .in_tag(unit_tag),
-    .first_iter(unit_first_iter),
-    .slot(unit_slot),
-    .h0(unit_h0),
-    .h1(unit_h1),
-    .z_old(z_old),
-    .llr(llr),
-    .old0('0),
-    .old1('0),
-    .out_valid(out_valid[0]),
-    .out_tag(out_tag),
-    .z_new(),
-    .dev0(),
-    .syn0(),
-    .dev1(),
-    .syn1()
-  );
+  for (genvar u = 0; u < COLUMN_UNITS; u++) begin : g_unit
+    column_unit #(
+      .TAG_W(TAG_W)
+    ) u_column (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_valid(unit_valid[u]),
+      .in_tag(unit_tag[TAG_W*u +: TAG_W]),
+      .first_iter(unit_first_iter),
+      .slot(unit_slot),
+      .h0(unit_h0[4*u +: 4]),
+      .h1(unit_h1[4*u +: 4]),
+      .z_old(z_old[4*u +: 4]),
+      .llr(llr[12*u +: 12]),
+      .old0('0),
+      .old1('0),
+      .out_valid(out_valid[u]),
+      .out_tag(out_tag[TAG_W*u +: TAG_W]),
+      .z_new(),
+      .dev0(),
+      .syn0(),
+      .dev1(),
+      .syn1()
+    );
+  end
 
   // release 1.0 and the mutant on the same routes and entries
   check_crossbar #(
