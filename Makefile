@@ -399,9 +399,14 @@ proofs:
 	  $(PROOF_SETTINGS) sh tests/formal/run_order.sh || status=1; \
 	  $(PROOF_SETTINGS) sh tests/formal/survivors.sh || status=1; exit $$status
 
-# the same proofs on the two-unit copy, with their changed copies under build/dual/formal
+# the same proofs on the two-unit copy, with their changed copies under build/dual/formal, then its own;
+# the sub-make stands on a line of its own, so that make -n starts no proof
+DUAL_PROOF_SETTINGS = PROOF_SECONDS=$(PROOF_SECONDS) PROOF_RTL=$(DUAL_SRC)/rtl PROOF_OUT=$(DUAL_DIR)/formal
 dual-proofs: $(DUAL_SRC)/applied
-	$(MAKE) --no-print-directory proofs PROOF_RTL=$(DUAL_SRC)/rtl PROOF_OUT=$(DUAL_DIR)/formal
+	@rm -f $(DUAL_DIR)/proofs.failed
+	$(MAKE) --no-print-directory proofs $(DUAL_PROOF_SETTINGS) || touch $(DUAL_DIR)/proofs.failed
+	@$(DUAL_PROOF_SETTINGS) sh tests/formal/dual_survivors.sh || touch $(DUAL_DIR)/proofs.failed
+	@test ! -e $(DUAL_DIR)/proofs.failed || { echo "proofs of the two-unit copy did not pass"; exit 1; }
 
 # the done counter around a fabric reset, on the patched RTL, on seed 3's survivor 100 and on a control, outside CI
 .PHONY: reset-bench

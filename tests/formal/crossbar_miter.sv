@@ -128,13 +128,17 @@ module crossbar_miter
   );
 
   // A bank uses its entries and syndrome term only in its merge cycle, since the merged copy
-  // of any other cycle is never written or forwarded. Only bank 3's term is compared that
-  // way, and every other output in every cycle.
+  // of any other cycle is never written or forwarded. Only bank 3's term, or its entries,
+  // are compared that way, and every other output in every cycle.
   always_comb begin
 `ifdef MERGE_CYCLE
     same_merge : assert (merge_valid == mutant_merge_valid && merge_dev == mutant_merge_dev
                          && merge_syn[2:0] == mutant_merge_syn[2:0]
                          && (!u_bank.valid[13] || merge_syn[3] == mutant_merge_syn[3]));
+`elsif MERGE_CYCLE_ENTRIES
+    same_merge : assert (merge_valid == mutant_merge_valid && merge_syn == mutant_merge_syn
+                         && merge_dev[2:0] == mutant_merge_dev[2:0]
+                         && (!u_bank.valid[13] || merge_dev[3] == mutant_merge_dev[3]));
 `else
     same_merge : assert (merge_valid == mutant_merge_valid && merge_dev == mutant_merge_dev
                          && merge_syn == mutant_merge_syn);

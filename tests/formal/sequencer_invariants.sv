@@ -55,9 +55,12 @@ module sequencer_invariants
 
   // A bank reports a nonzero syndrome only for the write-back of a column that the verdict
   // stage marks as decoded. The sequencer is busy without in_use only in the cycle of a take.
+  // With two units the second half of a slot is never entered.
   always_comb begin
 `ifdef DECODE_FLAG
     invariant : assert (wb_nonzero == 4'd0 || u_sequencer.stage[14].decode);
+`elsif ONE_HALF
+    invariant : assert (COLUMN_UNITS == 1 || !u_sequencer.half);
 `else
     invariant : assert (!u_sequencer.busy || u_sequencer.in_use || u_sequencer.cw_take);
 `endif
