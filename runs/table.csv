@@ -34,3 +34,4 @@ eco_signoff_1,ECO sign-off,43.7,0.0,52.4,2.7,0,0,11232,54.1,eco_signoff_1.rst
 eco_views_1,views,43.7,0.0,49.5,2.7,,,,,eco_views_1.rst
 release_1_1,release sign-off,43.7,0.0,52.4,2.7,0,0,11232,54.1,release_1_1.rst
 eco_drc_draws,drc draws,,,,,,0,,,eco_drc_draws.rst
+dual_bench,bench mutants and proofs at two units,,,,,,,,,dual_bench.rst
