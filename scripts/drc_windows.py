@@ -2,7 +2,7 @@
 where a layout change left a shape, or that meets a region.
 
 Sign-off tiles the die evenly into windows of at most 10 um (21 x 15 windows of 9.807 x
-9.846 um on this die) and runs the deck on a drawn sample, one GDS a window. A window's
+9.846 um on release 1.x's die, 23 x 16 of 9.579 x 9.872 um on release 2.0's) and runs the deck on a drawn sample, one GDS a window. A window's
 GDS keeps whole every wire that comes within 0.6 um of the window, and every cell that meets
 it. A window is placed as the one tile whose box, widened by that margin, holds every via
 of its GDS above the cells (V1 to V9).
@@ -99,6 +99,7 @@ def main():
     parser.add_argument("--before", help="the GDS before the change")
     parser.add_argument("--region", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"))
     parser.add_argument("--list", action="store_true", help="print the windows of interest that no run drew")
+    parser.add_argument("--drawn", action="store_true", help="print the windows that each run drew")
     parser.add_argument("folders", nargs="+")
     args = parser.parse_args()
 
@@ -125,6 +126,8 @@ def main():
         every |= windows
         counts = ", ".join(f"{len(windows & keys)} {name}" for name, keys in interest.items())
         print(f"{folder}: {len(windows)} windows drawn{', ' if counts else ''}{counts}")
+        if args.drawn:
+            print("  " + " ".join(f"{column},{row}" for column, row in sorted(windows)))
     counts = ", ".join(f"{len(every & keys)} of {len(keys)} {name}" for name, keys in interest.items())
     print(f"together: {len(every)} of {len(grid)} windows{', ' if counts else ''}{counts}")
 
