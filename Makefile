@@ -402,7 +402,7 @@ eco-frozen-check: $(ECO_LAYOUT)/8_eco_finish.odb
 # patch of dual/ that sets two column units, in a copy under build/dual, laid out from its own synthesis
 DUAL_DIR := build/dual
 DUAL_SRC := $(DUAL_DIR)/src
-DUAL_PATCHES := $(ECO_PATCHES) dual/rtl.patch
+DUAL_PATCHES := $(ECO_PATCHES) dual/rtl.patch dual/tb.patch
 DUAL_SYNTH_DIR := $(DUAL_DIR)/synth
 DUAL_NETLIST := $(DUAL_SYNTH_DIR)/$(TOP).v
 .PHONY: dual-src dual-synth dual-bench-check

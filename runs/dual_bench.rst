@@ -159,7 +159,7 @@ Survivors
      - Proved equivalent (``bank3_entries``)
    * - 29
      - ``output_formatter.sv`` line 176, bit 4 of the next ``reserved`` inverted
-     - A better test, proposed as a change of the testbench, below
+     - Caught by a better test, ``dual/tb.patch``, below
 
 Survivor 20 changes the crossbar's entries for bank 3 only in cycles in which no port
 routes to bank 3, because port 0's block row is never 3. The bank takes its entries only
@@ -182,9 +182,17 @@ it, overwrites unsent beats::
    BENCH FAIL
 
 With the change, all twelve runs pass at two units (17.4 s together) and on release 1.1's
-one-unit copy (27.2 s), with 1152.00 and 2304.00 iteration cycles. The change is a patch
-of ``eco/tb.patch``'s testbench and has not been applied, since that testbench is also
-release 1.1's.
+one-unit copy (27.2 s), with 1152.00 and 2304.00 iteration cycles. Release 1.1's
+testbench stays as released, so the change is ``dual/tb.patch``, which make applies to
+the two-unit copy after ``eco/tb.patch``. The default draw was then run again on the
+copy with it (``--only lock,design,bench,coverage,mutants --out build/signoff_dual_mut2``,
+commit 2ed591d with the patch added)::
+
+   PASS  bench        16 of 16 items passed, 71 s
+   PASS  mutants      2 of 2 items passed, 474 s
+         note: survivor 20 (all): ../../var/cache/ldpc_build/dual/src/rtl/check_crossbar.sv:68: bit 35 ...
+
+Survivor 29 is caught, and survivor 20, proved equivalent, is the one left (29 of 30).
 
 Release 1.x's survivor 96 and its twin were not drawn. At two units both are visible:
 unit B fetches a cycle after unit A, so the mutant's word register of unit A loads unit
@@ -220,7 +228,7 @@ Survivors 1, 98 and 92 are release 1.1's, answered at two units by ``decode_flag
   ten symbols are read in consecutive cycles after its load, so the mutant most likely
   reads the right value at every use. That is not proved.
 - 9, ``output_formatter.sv`` line 180, bit 0 of ``reserved`` inverted in ``space_ok``, a
-  relative of survivor 29: the proposed phase of the backpressure run
+  relative of survivor 29: the new phase of the backpressure run (``dual/tb.patch``)
   catches it as well (``codeword 0 beat 103`` differs in a copy without the formatter's
   assertions).
 - 110, ``ahb_regs.sv`` line 259, the table write enable taken without ``accept`` for the
