@@ -172,7 +172,7 @@ Survivor 29 keeps ``reserved`` right modulo 16 and flips its bit 4 in every cycl
 the true count is 8 or less it can hold an opening for one more cycle, which delays the
 output but keeps every beat, and where the true count is 16 it lets a slot start into a
 full buffer. No run of the bench reserves all 16 entries: the opening waits for space in 20,936 cycles
-of the backpressure run, but always with at most 15 reserved. The proposed change adds a
+of the backpressure run, but always with at most 15 reserved. The change adds a
 third phase to the backpressure run, with runs of dec_ready of one to eight cycles
 between stalls of 130 to 300 cycles. It reserves all 16 entries in 6,315 cycles, and the
 mutant, simulated on RTL without the formatter's assertions as the mutants check reads
@@ -297,10 +297,10 @@ Not run or not covered
 ======================
 
 - The gate-level, layout and faults checks of ``signoff/ldpc_decoder_dual.toml`` were not
-  run. The sample fault was not planted at two units.
+  run here (they are in run dual_signoff_1 and the release run).
 - Survivor 96 and its twin are answered at two units by simulation, not by proof, and
   nothing is proved of the channel word schedule at two units.
-- Survivors 7, 8, 11 and 110 of the other draws have no answer yet, and 9 and 29 only a
-  proposed test.
+- Survivors 7, 8, 11 and 110 of the other draws have no answer yet. 9 and 29 are caught
+  by ``dual/tb.patch``.
 - The specification's section Unreached logic of release 1.0 still says that only the
   one-unit build was proved.
