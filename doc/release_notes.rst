@@ -2,6 +2,67 @@
 ldpc_decoder release notes
 ===========================
 
+Release 2.0
+===========
+
+Release 2.0 is a derivative of release 1.1 with two column units, so an iteration takes
+1,152 core cycles, the throughput that the requirements plan. Its function, ports, pin
+order, clocks, modes, register map and scan ports are release 1.1's. It is laid out from
+its own synthesis in an outline of its own, so it is a different macro from release 1.x
+under the same cell name, and a chip takes one or the other (integration notes, section
+Release 2.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Configuration
+     - Two column units (``dual/rtl.patch`` sets ``COLUMN_UNITS`` = 2 on the copy of
+       release 1.1's sources in ``build/dual/src``), 1,152 core cycles an iteration
+   * - Outline
+     - Die 220.320 x 157.950 um (34,800 um2), core 218.160 x 155.790 um, frozen at the
+       derivative's first floorplan at 46%
+   * - Floorplan
+     - The bank band of run signoff_2 with the rows below the channel pair kept free,
+       chosen at global route from five layouts (run dual_floorplan)
+   * - Release run
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of the release commit
+       signs off releases 1.0, 1.1 and 2.0, with every fault planted (run release_2_0)
+   * - Sign-off
+     - SIGNOFF PASS of ``signoff/ldpc_decoder_dual.toml`` in run dual_signoff_1, with the
+       project's own checks passing on its layout
+   * - Committed views
+     - ``views/2.0/ldpc_decoder.lef``, ``views/2.0/ldpc_decoder.slow.lib`` and
+       ``views/2.0/ldpc_decoder.fast.lib``, checked by its sign-off
+   * - Built views
+     - ``make views BUILD_DIR=build/dual/layout``, into ``build/dual/layout/views/``. The
+       SPEF is extracted from the final DEF as sign-off extracts it
+   * - Sources that sign it off
+     - ``dual/rtl.patch``, ``dual/design.json``, ``eco/rtl.patch`` and ``eco/tb.patch``
+       at the release commit. The locked files hold rtl/, tb/ and the limits, not these
+       (design review, row D6)
+
+Known limits of release 2.0, beside those of release 1.1:
+
+- Both column units sit below the bank band, and the rows below the channel pair (5% of
+  the core) are kept free so that the units stay east of the channel macros (run
+  dual_floorplan).
+- The port register skew is 14.7 ps (release 1.1: 8.2 ps), and worst hold at FF is
+  +5.2 ps (run dual_signoff_1).
+- Power is 104.9 mW and the static IR drop 0.88% on VDD, both on the macro power
+  estimates.
+- Sign-off's DRC ran on four draws, 194 of the die's 368 windows, with no violation (run
+  dual_drc_draws).
+- ``make dual-proofs`` fails on the word register's schedule and the channel word, which
+  hold for one unit only. Survivor 96 of release 1.0 is visible at two units and caught
+  by the workload run there. Mutant draws with seeds 2 to 4 left survivors 7, 8, 11 and
+  110 unanswered (run dual_bench).
+- The locked files do not hold the patches and design files that make release 2.0, and
+  its outline is held by the project's layout targets check, not by a locked limit
+  (design review, rows D6 and D7).
+
 Release 1.1
 ===========
 

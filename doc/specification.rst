@@ -1087,7 +1087,8 @@ Each is proved unreachable or invisible, or reached by a unit bench, as the tabl
 SBY with Yosys and read_slang, and ABC), and ``tests/unit/run.sh`` the unit bench. Every
 proof runs beside a control task on a copy mutated where the change is visible, and that
 task must end with a counterexample. Mutated copies are written by the scripts from the
-frozen files into build/formal and never committed. Every proof is of the one-unit build.
+frozen files into build/formal and never committed. These proofs are of the one-unit
+build. Their runs at two units are in section Release 2.0, Verification at two units.
 
 .. list-table::
    :header-rows: 1
@@ -1241,8 +1242,9 @@ time on one core, which took 8 min 22 s for both scripts.
 Not covered
 ~~~~~~~~~~~
 
-- Only the one-unit build (``COLUMN_UNITS`` = 1) was proved. The two-unit build was not
-  run.
+- These results are of the one-unit build (``COLUMN_UNITS`` = 1). At two units the
+  schedule of the word register does not hold, and survivor 96 is visible (section
+  Release 2.0, Verification at two units).
 - The hold of the macro output between accesses is taken from the macro's model and is
   not proved.
 - The ``llr`` of the two copies are not compared before the first use after the start,
@@ -1474,24 +1476,46 @@ Scan
 The scan port count is release 1.x's: 38 core chains and 2 fabric chains. The core
 chains hold 521 or 522 flops and the fabric chains 455, against 800.
 
+Verification at two units
+-------------------------
+
+The bench is release 1.1's with one addition, ``dual/tb.patch``: a third phase of the
+backpressure run, with runs of one to eight cycles of ``dec_ready`` between stalls of
+130 to 300 cycles, which fills all 16 reserved entries of the output buffer. Every
+window and bound of the bench that depends on the decode time scales with
+``COLUMN_UNITS``. The workload run gives iteration_cycles 1,152. Coverage is 99.4% of
+lines and 98.2% of branches. The one new unreached branch, ``sequencer.sv`` line 504
+(the second block column of a slot), is taken only by the one-unit schedule and is
+proved unreachable at two units (``one_half``). The default mutant draw catches 29 of 30,
+and its survivor, bit 35 of bank 3's entries in ``check_crossbar``, is proved invisible
+(``bank3_entries``). ``make dual-reset-bench`` gives the reset bench's nine results.
+
+``make dual-proofs`` runs release 1.x's proofs on the two-unit copy. All pass, with their
+controls failing, but two groups that hold for one unit only. The second unit reads the
+channel macro a cycle after the first, so the word register's schedule
+(``word_schedule`` ``ready``) fails, and the ``channel_word`` harness does not build.
+Survivor 96, which they proved invisible at one unit, is therefore visible at two, and
+the workload run fails on it at the first beat. The figures, and the survivors of draws
+with seeds 2 to 4, are in run dual_bench.
+
 Figures
 -------
 
-================================  =========================  ==========
-Figure                            Value                      Run
-================================  =========================  ==========
-iteration_cycles                  1,152                      dual_signoff_1
-setup, func SS / TT / FF          +37.2 / +194.1 / +264.7 ps  dual_signoff_1
-setup, shift SS                   +6.65 ns                   dual_signoff_1
-hold, FF / TT / SS                +5.2 / +17.8 / +32.0 ps    dual_signoff_1
-clock skew / port register skew   26.2 / 14.7 ps             dual_signoff_1
-insertion delay, core_clk, SS     234 ps                     dual_signoff_1
-power (estimate)                  104.9 mW                   dual_signoff_1
-static IR drop, VDD (estimate)    0.88%                      dual_signoff_1
-placed cells, cell area           82,404, 13,251 um2         dual_signoff_1
-utilization                       53.3%                      dual_signoff_1
-congestion, network region        0.71%, no overflow         dual_signoff_1
-================================  =========================  ==========
+===============================  ==========================  ==============
+Figure                           Value                       Run
+===============================  ==========================  ==============
+iteration_cycles                 1,152                       dual_signoff_1
+setup, func SS / TT / FF         +37.2 / +194.1 / +264.7 ps  dual_signoff_1
+setup, shift SS                  +6.65 ns                    dual_signoff_1
+hold, FF / TT / SS               +5.2 / +17.8 / +32.0 ps     dual_signoff_1
+clock skew / port register skew  26.2 / 14.7 ps              dual_signoff_1
+insertion delay, core_clk, SS    234 ps                      dual_signoff_1
+power (estimate)                 104.9 mW                    dual_signoff_1
+static IR drop, VDD (estimate)   0.88%                       dual_signoff_1
+placed cells, cell area          82,404, 13,251 um2          dual_signoff_1
+utilization                      53.3%                       dual_signoff_1
+congestion, network region       0.71%, no overflow          dual_signoff_1
+===============================  ==========================  ==============
 
 The SRAM paths rest on typical-only timing views, and power and IR drop on the macro
 power estimates.
