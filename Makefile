@@ -325,21 +325,26 @@ ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 eco-src: $(ECO_SRC)/applied
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_SRC)/applied.sum: $(ECO_PATCHES) $(RTL_FILES) tb/ldpc_decoder_tb.sv FORCE
-	$(content_sum)
+# a patched copy of rtl/ and tb/ and its synthesis: $(call patched_copy,SRC,PATCHES,SYNTH_DIR)
+define patched_copy
+$(1)/applied.sum: $(2) $(RTL_FILES) tb/ldpc_decoder_tb.sv FORCE
+	$$(content_sum)
 
-$(ECO_SRC)/applied: $(ECO_SRC)/applied.sum
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
-	cp $< $@
+$(1)/applied: $(1)/applied.sum
+	rm -rf $(1)/rtl $(1)/tb
+	cp -r rtl tb $(1)/
+	for patch in $(2); do patch -d $(1) -p1 --no-backup-if-mismatch --quiet < $$$$patch || exit 1; done
+	cp $$< $$@
 
-$(ECO_SYNTH_DIR)/$(TOP).sum: $(ECO_SRC)/applied $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
-	$(content_sum)
+$(3)/$(TOP).sum: $(1)/applied $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$$(content_sum)
 
-$(ECO_NETLIST): RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-$(ECO_NETLIST): $(ECO_SYNTH_DIR)/$(TOP).sum
-	$(SYNTH) > $(ECO_SYNTH_DIR)/$(TOP).log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/$(TOP).log; exit 1; }
+$(3)/$(TOP).v: RTL_FILES := $(addprefix $(1)/,$(RTL_FILES))
+$(3)/$(TOP).v: $(3)/$(TOP).sum
+	$$(SYNTH) > $(3)/$(TOP).log 2>&1 || { tail -20 $(3)/$(TOP).log; exit 1; }
+endef
+
+$(eval $(call patched_copy,$(ECO_SRC),$(ECO_PATCHES),$(ECO_SYNTH_DIR)))
 
 # the patched copy's bench in CI, beside the release's
 ECO_CI_CHECKS ?= lock,design,bench
@@ -410,21 +415,7 @@ DUAL_NETLIST := $(DUAL_SYNTH_DIR)/$(TOP).v
 dual-src: $(DUAL_SRC)/applied
 dual-synth: $(DUAL_NETLIST)
 
-$(DUAL_SRC)/applied.sum: $(DUAL_PATCHES) $(RTL_FILES) tb/ldpc_decoder_tb.sv FORCE
-	$(content_sum)
-
-$(DUAL_SRC)/applied: $(DUAL_SRC)/applied.sum
-	rm -rf $(DUAL_SRC)/rtl $(DUAL_SRC)/tb
-	cp -r rtl tb $(DUAL_SRC)/
-	for patch in $(DUAL_PATCHES); do patch -d $(DUAL_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
-	cp $< $@
-
-$(DUAL_SYNTH_DIR)/$(TOP).sum: $(DUAL_SRC)/applied $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
-	$(content_sum)
-
-$(DUAL_NETLIST): RTL_FILES := $(addprefix $(DUAL_SRC)/,$(RTL_FILES))
-$(DUAL_NETLIST): $(DUAL_SYNTH_DIR)/$(TOP).sum
-	$(SYNTH) > $(DUAL_SYNTH_DIR)/$(TOP).log 2>&1 || { tail -20 $(DUAL_SYNTH_DIR)/$(TOP).log; exit 1; }
+$(eval $(call patched_copy,$(DUAL_SRC),$(DUAL_PATCHES),$(DUAL_SYNTH_DIR)))
 
 # the derivative's stitched netlist against its own RTL, in a folder of its own so that both flows can run side by side
 ifeq ($(DERIVATIVE),dual)
