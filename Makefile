@@ -22,16 +22,17 @@ ifeq ($(BUILD_DIR),$(DUAL_LAYOUT))
 DERIVATIVE ?= dual
 endif
 ifeq ($(DERIVATIVE),dual)
-FLOW_SETTINGS ?= flow/dual_settings.tcl
-NETLIST ?= build/dual/synth/$(TOP).v
-SYNTH_DIR ?= build/dual/synth
-SIM_DIR ?= $(BUILD_DIR)/sim
-SIGNOFF_CONFIG ?= ldpc_decoder_dual
-COMMITTED_VIEWS ?= views/2.0
-PORT_TIMING_DOC ?= doc/port_timing_2.0.rst
-PIN_DOCS ?= doc/pins_2.0.csv doc/pin_groups_2.0.rst doc/outline_2.0.rst
+# set outright, since a parent make exports release 1.0's netlist and empty settings
+FLOW_SETTINGS := flow/dual_settings.tcl
+NETLIST := build/dual/synth/$(TOP).v
+SYNTH_DIR := build/dual/synth
+SIM_DIR := $(BUILD_DIR)/sim
+SIGNOFF_CONFIG := ldpc_decoder_dual
+COMMITTED_VIEWS := views/2.0
+PORT_TIMING_DOC := doc/port_timing_2.0.rst
+PIN_DOCS := doc/pins_2.0.csv doc/pin_groups_2.0.rst doc/outline_2.0.rst
 # the views read the parasitics of sign-off's extraction, as release 1.1's do
-VIEWS_SCRIPT ?= flow/eco_views.tcl
+VIEWS_SCRIPT := flow/eco_views.tcl
 VIEWS_SPEF_RULE = 1
 endif
 FINAL_STAGE ?= 14_finish
