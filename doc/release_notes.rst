@@ -27,12 +27,13 @@ Release 2.0).
    * - Floorplan
      - The bank band of run signoff_2 with the rows below the channel pair kept free,
        chosen at global route from five layouts (run dual_floorplan)
-   * - Release run
-     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of the release commit
-       signs off releases 1.0, 1.1 and 2.0, with every fault planted (run release_2_0)
+   * - Release commit
+     - ef94b73. ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of it signs
+       off releases 1.0, 1.1 and 2.0, with every fault planted (run release_2_0). Later
+       commits add only run records and documents
    * - Sign-off
-     - SIGNOFF PASS of ``signoff/ldpc_decoder_dual.toml`` in run dual_signoff_1, with the
-       project's own checks passing on its layout
+     - SIGNOFF PASS of ``signoff/ldpc_decoder_dual.toml`` in runs dual_signoff_1 and
+       release_2_0, with the project's own checks passing on its layout
    * - Committed views
      - ``views/2.0/ldpc_decoder.lef``, ``views/2.0/ldpc_decoder.slow.lib`` and
        ``views/2.0/ldpc_decoder.fast.lib``, checked by its sign-off
@@ -59,6 +60,10 @@ Known limits of release 2.0, beside those of release 1.1:
   hold for one unit only. Survivor 96 of release 1.0 is visible at two units and caught
   by the workload run there. Mutant draws with seeds 2 to 4 left survivors 7, 8, 11 and
   110 unanswered (run dual_bench).
+- The equivalence checker's diagnosis of the ECO's changed registers left points
+  undecided once on a loaded machine, where the same job gave all 163 on a quiet one
+  (run release_2_0). The ECO's stage refuses such a run, so a release run needs the
+  machine to itself.
 - The locked files do not hold the patches and design files that make release 2.0, and
   its outline is held by the project's layout targets check, not by a locked limit
   (design review, rows D6 and D7).
