@@ -2,9 +2,9 @@
 where a layout change left a shape, or that meets a region.
 
 Sign-off tiles the die evenly into windows of at most 10 um (21 x 15 windows of 9.807 x
-9.846 um on release 1.x's die, 23 x 16 of 9.579 x 9.872 um on release 2.0's) and runs the deck on a drawn sample, one GDS a window. A window's
-GDS keeps whole every wire that comes within 0.6 um of the window, and every cell that meets
-it. A window is placed as the one tile whose box, widened by that margin, holds every via
+9.846 um on release 1.x's die, 23 x 16 of 9.579 x 9.872 um on release 2.0's) and runs the
+deck on a drawn sample, one GDS a window. A window's GDS keeps whole every wire that comes
+within 0.6 um of the window, and every cell that meets it. A window is placed as the one tile whose box, widened by that margin, holds every via
 of its GDS above the cells (V1 to V9).
 """
 import argparse
