@@ -35,6 +35,27 @@ PIN_DOCS := doc/pins_2.0.csv doc/pin_groups_2.0.rst doc/outline_2.0.rst
 VIEWS_SCRIPT := flow/eco_views.tcl
 VIEWS_SPEF_RULE = 1
 endif
+# release 2.1, the speed grade of release 2.0: its copy and outline at a core clock of 833 ps, laid out from its own
+# synthesis with the settings of flow/dual_settings.tcl and then flow/fast_settings.tcl, and SLVT cells swapped in
+FAST_LAYOUT := build/fast/layout
+ifeq ($(BUILD_DIR),$(FAST_LAYOUT))
+DERIVATIVE ?= fast
+endif
+ifeq ($(DERIVATIVE),fast)
+FLOW_SETTINGS := flow/dual_settings.tcl flow/fast_settings.tcl
+NETLIST := build/fast/synth/$(TOP).v
+SYNTH_DIR := build/fast/synth
+SIM_DIR := $(BUILD_DIR)/sim
+SIGNOFF_CONFIG := ldpc_decoder_fast
+COMMITTED_VIEWS := views/2.1
+PORT_TIMING_DOC := doc/port_timing_2.1.rst
+# the pins are release 2.0's, and the pin check holds the layout to release 2.0's tables
+PIN_DOCS := doc/pins_2.0.csv doc/pin_groups_2.0.rst doc/outline_2.0.rst
+VIEWS_SCRIPT := flow/eco_views.tcl
+VIEWS_SPEF_RULE = 1
+FUNC_SDC := constraints/func_fast.sdc
+VT_LIST := LVT RVT SLVT
+endif
 FINAL_STAGE ?= 14_finish
 GLOBAL_ROUTE_DB ?= $(BUILD_DIR)/11_global_route.odb
 SIGNOFF_CONFIG ?= ldpc_decoder
@@ -44,7 +65,7 @@ VIEWS_SCRIPT ?= flow/views.tcl
 PORT_TIMING_DOC ?= doc/port_timing.rst
 PIN_DOCS ?= doc/pins.csv doc/pin_groups.rst doc/outline.rst
 SYNTH_DIR ?= build/synth
-FUNC_SDC := constraints/func.sdc
+FUNC_SDC ?= constraints/func.sdc
 MACROS := fakeregfile_64x64 fakeram_256x128
 
 include tools/tools.mk
@@ -198,8 +219,8 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# the derivative's netlist has a rule of its own below
-ifneq ($(DERIVATIVE),dual)
+# the derivatives' netlists have rules of their own below
+ifeq ($(filter dual fast,$(DERIVATIVE)),)
 $(SYNTH_DIR)/$(TOP).sum: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
 	$(content_sum)
@@ -326,7 +347,7 @@ ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 eco-src: $(ECO_SRC)/applied
 eco-synth: $(ECO_NETLIST)
 
-# a patched copy of rtl/ and tb/ and its synthesis: $(call patched_copy,SRC,PATCHES,SYNTH_DIR)
+# a patched copy of rtl/ and tb/ and its synthesis: $(call patched_copy,SRC,PATCHES,SYNTH_DIR[,SDC])
 define patched_copy
 $(1)/applied.sum: $(2) $(RTL_FILES) tb/ldpc_decoder_tb.sv FORCE
 	$$(content_sum)
@@ -337,15 +358,16 @@ $(1)/applied: $(1)/applied.sum
 	for patch in $(2); do patch -d $(1) -p1 --no-backup-if-mismatch --quiet < $$$$patch || exit 1; done
 	cp $$< $$@
 
-$(3)/$(TOP).sum: $(1)/applied $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(3)/$(TOP).sum: $(1)/applied $(or $(4),$(FUNC_SDC)) tools/synth.tcl tools/tools.mk FORCE
 	$$(content_sum)
 
 $(3)/$(TOP).v: RTL_FILES := $(addprefix $(1)/,$(RTL_FILES))
+$(3)/$(TOP).v: FUNC_SDC := $(or $(4),$(FUNC_SDC))
 $(3)/$(TOP).v: $(3)/$(TOP).sum
 	$$(SYNTH) > $(3)/$(TOP).log 2>&1 || { tail -20 $(3)/$(TOP).log; exit 1; }
 endef
 
-$(eval $(call patched_copy,$(ECO_SRC),$(ECO_PATCHES),$(ECO_SYNTH_DIR)))
+$(eval $(call patched_copy,$(ECO_SRC),$(ECO_PATCHES),$(ECO_SYNTH_DIR),constraints/func.sdc))
 
 # the patched copy's bench in CI, beside the release's
 ECO_CI_CHECKS ?= lock,design,bench
@@ -416,7 +438,7 @@ DUAL_NETLIST := $(DUAL_SYNTH_DIR)/$(TOP).v
 dual-src: $(DUAL_SRC)/applied
 dual-synth: $(DUAL_NETLIST)
 
-$(eval $(call patched_copy,$(DUAL_SRC),$(DUAL_PATCHES),$(DUAL_SYNTH_DIR)))
+$(eval $(call patched_copy,$(DUAL_SRC),$(DUAL_PATCHES),$(DUAL_SYNTH_DIR),constraints/func.sdc))
 
 # the derivative's stitched netlist against its own RTL, in a folder of its own so that both flows can run side by side
 ifeq ($(DERIVATIVE),dual)
@@ -429,6 +451,39 @@ endif
 DUAL_CI_CHECKS ?= lock,design,bench,coverage,mutants
 dual-bench-check: $(DUAL_SRC)/applied
 	signoff run signoff/$(TOP)_dual.toml --only $(DUAL_CI_CHECKS) --out build/signoff_ci_dual
+
+# release 2.1, the speed grade: release 2.0's copy with the speed grade's own test patch, under build/fast,
+# synthesized at 833 ps from constraints/func_fast.sdc, which scripts/period_sdc.py writes from constraints/func.sdc
+FAST_DIR := build/fast
+FAST_SRC := $(FAST_DIR)/src
+FAST_PATCHES := $(DUAL_PATCHES) $(wildcard fast/rtl.patch fast/tb.patch)
+FAST_SYNTH_DIR := $(FAST_DIR)/synth
+FAST_NETLIST := $(FAST_SYNTH_DIR)/$(TOP).v
+FAST_SDC := constraints/func_fast.sdc
+FAST_PERIOD := 833
+.PHONY: fast-src fast-synth fast-bench-check fast-sdc fast-sdc-check
+
+fast-src: $(FAST_SRC)/applied
+fast-synth: $(FAST_NETLIST)
+
+$(eval $(call patched_copy,$(FAST_SRC),$(FAST_PATCHES),$(FAST_SYNTH_DIR),$(FAST_SDC)))
+
+fast-sdc:
+	python3 scripts/period_sdc.py constraints/func.sdc $(FAST_SDC) --period $(FAST_PERIOD)
+
+fast-sdc-check:
+	python3 scripts/period_sdc.py constraints/func.sdc $(FAST_SDC) --period $(FAST_PERIOD) --check
+
+ifeq ($(DERIVATIVE),fast)
+EQUIV_DIR = $(realpath build)/equiv_fast
+equiv: RTL_FILES := $(addprefix $(FAST_SRC)/,$(RTL_FILES))
+equiv: $(FAST_SRC)/applied
+endif
+
+# the speed grade's bench in CI, beside the releases'
+FAST_CI_CHECKS ?= lock,design,bench,coverage,mutants
+fast-bench-check: $(FAST_SRC)/applied
+	signoff run signoff/$(TOP)_fast.toml --only $(FAST_CI_CHECKS) --out build/signoff_ci_fast
 
 # faults for the sign-off, last so that none of their targets becomes the default
 include tools/faults.mk
