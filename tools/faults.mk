@@ -1,5 +1,5 @@
 # faults for the sign-off's faults check, each damaging one built database of the copy in place
-.PHONY: fault-squeezed-core fault-narrow-core fault-turned-macro fault-strap-on-bus-stripe fault-crowded-route
+.PHONY: fault-squeezed-core fault-narrow-core fault-turned-macro fault-strap-on-bus-stripe fault-crowded-route fault-slvt-over-cap
 
 # an outline drawn from a wrong aspect ratio, and one too narrow for the channel pair and bank block
 fault-squeezed-core:
@@ -16,3 +16,7 @@ fault-strap-on-bus-stripe:
 
 fault-crowded-route:
 	FAULT_DB=$(BUILD_DIR)/11_global_route.odb $(PNR) tests/faults/crowded_route.tcl
+
+# the speed grade's layout with a third of its cells SLVT
+fault-slvt-over-cap:
+	FAULT_DB=$(BUILD_DIR)/final.odb $(PNR) tests/faults/slvt_over_cap.tcl
