@@ -55,6 +55,9 @@ VIEWS_SCRIPT := flow/eco_views.tcl
 VIEWS_SPEF_RULE = 1
 FUNC_SDC := constraints/func_fast.sdc
 VT_LIST := LVT RVT SLVT
+# the pins take release 2.0's places from its hand-off LEF
+STAGE_SCRIPT_3_pins := flow/held_pins.tcl
+STAGE_INPUTS_3_pins := views/2.0/ldpc_decoder.lef
 endif
 FINAL_STAGE ?= 14_finish
 GLOBAL_ROUTE_DB ?= $(BUILD_DIR)/11_global_route.odb
@@ -117,9 +120,14 @@ endif
 
 # openroad writes the hand-off constraints, because under the router the helper picks another reference register
 # than sign-off does, which moved the sd_ port slacks by 0.76 ps on the two-unit layout
+# each mode's constraints, the functional ones at the layout's own period
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = constraints/shift.sdc
+
 $(VIEWS_DIR)/$(TOP).%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib) scripts/hand_off_sdc.tcl scripts/view_session.tcl \
-  $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)
-	VIEW_MODE=$(basename $*) VIEW_CORNER=$(subst .,,$(suffix $*)) $(TIMER) scripts/hand_off_sdc.tcl > $(VIEWS_DIR)/$*.sdc.log 2>&1 \
+  $(foreach mode,$(VIEW_MODES),$(MODE_SDC_$(mode)))
+	VIEW_MODE=$(basename $*) VIEW_CORNER=$(subst .,,$(suffix $*)) MODE_SDC=$(MODE_SDC_$(basename $*)) \
+	  $(TIMER) scripts/hand_off_sdc.tcl > $(VIEWS_DIR)/$*.sdc.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/$*.sdc.log; exit 1; }
 
 # each hand-off SDC against the project's constraints in a fresh session on the hand-off netlist and SPEF
@@ -130,7 +138,9 @@ sdc-check: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS
 	  python3 scripts/compare_slack.py $(VIEWS_DIR)/check/$$mode.$$corner.project.txt $(VIEWS_DIR)/check/$$mode.$$corner.hand_off.txt \
 	    --tolerance $(SDC_TOLERANCE) --label "$$mode $$corner" --signoff $(SIGNOFF_REPORT) --layout $(BUILD_DIR)/final.def \
 	    --key $${mode}_$$(test $$corner = slow && echo SS || echo FF) || status=1; \
-	done; done; python3 scripts/port_timing.py $(VIEWS_DIR) $(TOP) $(PORT_TIMING_DOC) --check || status=1; exit $$status
+	done; done; python3 scripts/port_timing.py $(VIEWS_DIR) $(TOP) $(PORT_TIMING_DOC) --check || status=1; \
+	python3 scripts/check_periods.py signoff/$(SIGNOFF_CONFIG).toml \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)=$(VIEWS_DIR)/$(TOP).$(mode).$(corner).sdc)) || status=1; exit $$status
 
 # the clock arrivals and port budgets of the integration notes
 timing-table: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/check/func.$(corner).hand_off.txt)
@@ -138,7 +148,7 @@ timing-table: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/check/func.$(corner)
 
 $(VIEWS_DIR)/check/%.project.txt: $(VIEWS_DIR)/$(TOP).%.sdc scripts/sdc_slack.tcl scripts/view_session.tcl
 	mkdir -p $(dir $@)
-	VIEW_CORNER=$(subst .,,$(suffix $*)) CHECK_SDC=constraints/$(basename $*).sdc CHECK_OUT=$@ $(TIMER) scripts/sdc_slack.tcl \
+	VIEW_CORNER=$(subst .,,$(suffix $*)) CHECK_SDC=$(MODE_SDC_$(basename $*)) CHECK_OUT=$@ $(TIMER) scripts/sdc_slack.tcl \
 	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 
 $(VIEWS_DIR)/check/%.hand_off.txt: $(VIEWS_DIR)/$(TOP).%.sdc scripts/sdc_slack.tcl scripts/view_session.tcl
@@ -209,7 +219,7 @@ signoff-layout:
 	$(MAKE) $(SIGNOFF_INPUTS) views
 	@rm -f $(BUILD_DIR)/signoff.failed
 	signoff run signoff/$(SIGNOFF_CONFIG).toml -D layout=$(BUILD_DIR) $(SIGNOFF_FLAGS) || touch $(BUILD_DIR)/signoff.failed
-	$(MAKE) congestion scan-flush xprop layout-targets views-check
+	$(MAKE) congestion scan-flush xprop layout-targets views-check $(if $(filter fast,$(DERIVATIVE)),stage-vt-shares)
 	@test ! -e $(BUILD_DIR)/signoff.failed || { echo "sign-off did not pass"; exit 1; }
 
 # a stage reruns only when the content of its inputs changes
@@ -229,10 +239,11 @@ $(NETLIST): $(SYNTH_DIR)/$(TOP).sum
 	$(SYNTH) > $(SYNTH_DIR)/$(TOP).log 2>&1 || { tail -20 $(SYNTH_DIR)/$(TOP).log; exit 1; }
 endif
 
-stage_script = flow/$(subst $(firstword $(subst _, ,$(1)))_,,$(1)).tcl
+# a derivative may name another script or more inputs for a stage, as STAGE_SCRIPT_<stage> and STAGE_INPUTS_<stage>
+stage_script = $(or $(STAGE_SCRIPT_$(1)),flow/$(subst $(firstword $(subst _, ,$(1)))_,,$(1)).tcl)
 
 define stage_rule
-$(BUILD_DIR)/$(1).sum: flow/settings.tcl $(FLOW_SETTINGS) $(call stage_script,$(1)) $(FUNC_SDC) $(PNR_HOOKS) tools/tools.mk $(2) FORCE
+$(BUILD_DIR)/$(1).sum: flow/settings.tcl $(FLOW_SETTINGS) $(call stage_script,$(1)) $(FUNC_SDC) $(PNR_HOOKS) tools/tools.mk $(2) $(STAGE_INPUTS_$(1)) FORCE
 	$$(content_sum)
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sum
@@ -333,8 +344,21 @@ scan-flush: $(SIM_DIR)/cells.v
 xprop: $(SIM_DIR)/cells.v
 	$(call GATE_SIM,reset_xprop_tb,$(SIM_DIR)/reset_xprop.log,$(SIM_DIR)/cells.v $(GATE_MODELS) $(BUILD_DIR)/final.v tests/xprop/reset_xprop_tb.sv)
 
+# the speed grade is held to release 2.0's die and pin places as well
 layout-targets: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	CHECK_DB=$(BUILD_DIR)/final.odb $(PNR) scripts/check_layout_targets.tcl
+ifeq ($(DERIVATIVE),fast)
+	python3 scripts/pin_table.py $(BUILD_DIR)/final.def $(PIN_DOCS) --check
+endif
+
+# the SLVT share of each stage's database
+VT_STAGES := 9_repair_timing 10_clock_tree 11_global_route 12_detail_route 13_eco 14_finish
+.PHONY: stage-vt-shares
+stage-vt-shares: $(BUILD_DIR)/$(FINAL_STAGE).odb
+	@status=0; for stage in $(VT_STAGES); do \
+	  out=$$(CHECK_DB=$(BUILD_DIR)/$$stage.odb CHECK_PART=cells $(PNR) scripts/check_layout_targets.tcl 2>&1) || status=1; \
+	  echo "$$out" | grep -E '^(SLVT|FAIL|Error)' | sed "s/^/$$stage: /"; \
+	done; exit $$status
 
 # ECO 1: release 1.0's RTL and testbench with the patches of eco/ applied, in a copy under build/eco
 ECO_DIR := build/eco

@@ -16,9 +16,11 @@ proc limit {name default} {
 }
 
 # cell mix and utilization
+# every cell but the macros and the physical-only ones counts, and a physical cell must not be SLVT
 set physical_types {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
 set cells 0
 set slvt_cells 0
+set slvt_physical 0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,7 +30,12 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[$master getType] in $physical_types} continue
+  if {[$master getType] in $physical_types} {
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_physical
+    }
+    continue
+  }
   incr cells
   if {[string match *_SL [$master getName]]} {
     incr slvt_cells
@@ -39,11 +46,20 @@ if {$cells == 0} {
   error "check_layout_targets: no standard cells in $::env(CHECK_DB)"
 }
 
-set slvt_limit [limit SLVT_LIMIT 0.32]
+# a limit from the environment can only tighten the specification's
+set slvt_limit [expr {min([limit SLVT_LIMIT 0.32], 0.32)}]
 set slvt_share [expr {double($slvt_cells) / $cells}]
 puts [format "SLVT cells: %d of %d (%.2f%%), limit %.0f%%" $slvt_cells $cells [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
+if {$slvt_physical} {
+  fail "$slvt_physical physical cells are SLVT"
+}
 if {$slvt_share > $slvt_limit} {
   fail [format "SLVT share %.2f%% is over the specification's %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
+}
+
+# the share alone, for the databases of the stages before the final one
+if {[info exists ::env(CHECK_PART)] && $::env(CHECK_PART) eq "cells"} {
+  exit [expr {$failures > 0}]
 }
 
 set core [$block getCoreArea]
@@ -63,6 +79,13 @@ if {[llength $frozen_core_size]} {
 set die [$block getDieArea]
 puts [format "die: %.3f x %.3f um, %.0f um2" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
   [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+if {[info exists frozen_die_size]} {
+  lassign $frozen_die_size frozen_width frozen_height
+  if {[$die dx] != round($frozen_width * $dbu) || [$die dy] != round($frozen_height * $dbu)} {
+    fail [format "die %.3f x %.3f um is not the held outline of %.3f x %.3f um" \
+      [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $frozen_width $frozen_height]
+  }
+}
 
 # M7 tracks
 set layer [$tech findLayer $bus_layer]

@@ -1,7 +1,7 @@
 source scripts/view_session.tcl
 set mode $::env(VIEW_MODE)
 read_block
-read_sdc constraints/$mode.sdc
+read_sdc $::env(MODE_SDC)
 
 # the constraints as read, port delays still against a register's clock pin
 set effective $views/$mode.$corner.effective.sdc

@@ -103,7 +103,25 @@ build = "make fault-strap-on-bus-stripe BUILD_DIR=$layout DERIVATIVE=fast THREAD
 command = "make layout-targets BUILD_DIR=$layout DERIVATIVE=fast THREADS=4 -o $layout/14_finish.odb"
 says = "reserved M7 tracks carry wires of the block"
 release = true
-needs = ["$layout/final.odb"]
+needs = ["$layout/final.odb", "$layout/final.def"]
+
+# a third of the cells turned SLVT, over the specification's share
+[[fault]]
+name = "slvt_over_cap"
+build = "make fault-slvt-over-cap BUILD_DIR=$layout DERIVATIVE=fast THREADS=4"
+command = "make layout-targets BUILD_DIR=$layout DERIVATIVE=fast THREADS=4 -o $layout/14_finish.odb"
+says = "is over the specification's 32%"
+release = true
+needs = ["$layout/final.odb", "$layout/final.def"]
+
+# sd_valid moved along the west edge, off release 2.0's pin table
+[[fault]]
+name = "moved_pin"
+build = "python3 tests/faults/moved_pin.py $layout/final.def"
+command = "make layout-targets BUILD_DIR=$layout DERIVATIVE=fast THREADS=4 -o $layout/14_finish.odb"
+says = "does not match the layout"
+release = true
+needs = ["$layout/final.odb", "$layout/final.def"]
 
 [[fault]]
 name = "crowded_route"
