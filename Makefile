@@ -192,9 +192,11 @@ views-update: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib
 # the floorplan with cells by unit, and the routing demand estimated from the placed nets
 picture: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	PICTURE=$(BUILD_DIR)/layout.png DENSITY_PICTURE=$(BUILD_DIR)/routing_density.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(if $(filter fast,$(DERIVATIVE)),VT_PICTURE=$(BUILD_DIR)/layout_vt.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
-# the whole sign-off: release 1.0, then the ECO on its database, then release 2.0, each by the command and the project's own checks
+# the whole sign-off: release 1.0, then the ECO on its database, then release 2.0 and its speed grade, release 2.1,
+# each by the command and the project's own checks
 # the sub-makes stand on lines of their own, so that make -n doesn't start a sign-off run
 # SIGNOFF_FLAGS takes --record or --release; the views come first, since sign-off compares the committed ones with them
 SIGNOFF_FLAGS ?=
@@ -205,6 +207,8 @@ signoff:
 	$(MAKE) release-1-check || touch build/signoff.failed
 	$(MAKE) signoff-layout BUILD_DIR=$(ECO_LAYOUT) || touch build/signoff.failed
 	$(MAKE) signoff-layout BUILD_DIR=$(DUAL_LAYOUT) || touch build/signoff.failed
+	$(MAKE) release-2-0-check || touch build/signoff.failed
+	$(MAKE) signoff-layout BUILD_DIR=$(FAST_LAYOUT) || touch build/signoff.failed
 	@test ! -e build/signoff.failed || { echo "sign-off did not pass"; exit 1; }
 
 # release 1.0's stages are shared with release 2.0, and must still give the final DEF of run release_1
@@ -214,6 +218,14 @@ release-1-check: build/layout/14_finish.odb
 	@echo "$(RELEASE_1_DEF_SUM)  build/layout/final.def" | sha256sum --check --quiet \
 	  || { echo "release 1.0's final DEF is not that of run release_1"; exit 1; }
 	@echo "release 1.0's final DEF has the content sum of run release_1"
+
+# release 2.0's stages are shared with release 2.1, and must still give the final DEF of run dual_signoff_1
+RELEASE_2_0_DEF_SUM := f054fcbdbbf3cec452630c4f68346e03c4d1560704cf9789e9714d851a677b22
+.PHONY: release-2-0-check
+release-2-0-check: $(DUAL_LAYOUT)/14_finish.odb
+	@echo "$(RELEASE_2_0_DEF_SUM)  $(DUAL_LAYOUT)/final.def" | sha256sum --check --quiet \
+	  || { echo "release 2.0's final DEF is not that of run dual_signoff_1"; exit 1; }
+	@echo "release 2.0's final DEF has the content sum of run dual_signoff_1"
 
 signoff-layout:
 	$(MAKE) $(SIGNOFF_INPUTS) views
@@ -301,12 +313,13 @@ clean:
 	rm -rf $(BUILD_DIR) $(SYNTH_DIR)
 
 # the test command: model, unit benches, the bench with its mutants, the flow through placement with its checks,
-# equivalence of the placed netlist and the early sign-off of the placed layout, for release 1.x and release 2.0 side by side
+# equivalence of the placed netlist and the early sign-off of the placed layout, for release 1.x, release 2.0 and
+# release 2.1 side by side
 test: ci
 ci: model-test unit-test
-	$(MAKE) -j2 ci-release ci-dual
+	$(MAKE) -j3 ci-release ci-dual ci-fast
 
-.PHONY: ci-release ci-dual flow-check
+.PHONY: ci-release ci-dual ci-fast flow-check
 ci-release:
 	$(MAKE) bench-check eco-bench-check
 	$(MAKE) flow-check
@@ -314,6 +327,10 @@ ci-release:
 ci-dual:
 	$(MAKE) dual-bench-check
 	$(MAKE) flow-check DERIVATIVE=dual BUILD_DIR=$(DUAL_LAYOUT)
+
+ci-fast:
+	$(MAKE) fast-sdc-check fast-bench-check
+	$(MAKE) flow-check DERIVATIVE=fast BUILD_DIR=$(FAST_LAYOUT)
 
 flow-check: check-floorplan equiv early
 
@@ -504,8 +521,9 @@ equiv: RTL_FILES := $(addprefix $(FAST_SRC)/,$(RTL_FILES))
 equiv: $(FAST_SRC)/applied
 endif
 
-# the speed grade's bench in CI, beside the releases'
-FAST_CI_CHECKS ?= lock,design,bench,coverage,mutants
+# the speed grade's bench in CI, beside the releases', with its coverage and mutants left to the sign-off, since
+# release 2.0's lane runs them on the same RTL
+FAST_CI_CHECKS ?= lock,design,bench
 fast-bench-check: $(FAST_SRC)/applied
 	signoff run signoff/$(TOP)_fast.toml --only $(FAST_CI_CHECKS) --out build/signoff_ci_fast
 

@@ -120,6 +120,25 @@ proc draw_pictures {} {
   # the floorplan: macros, cells by unit, pins and the M7 stripes kept for buses
   save_image -area $::die_box -width $::width $::env(PICTURE)
 
+  # the cells by Vt: LVT yellow, SLVT red, RVT left dark
+  if {[info exists ::env(VT_PICTURE)]} {
+    gui::clear_highlights -1
+    set counts [dict create LVT 0 SLVT 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] getType] ne "CORE"} continue
+      if {[string match *_SL $master]} {
+        gui::highlight_inst [$inst getName] 4
+        dict incr counts SLVT
+      } elseif {[string match *_L $master]} {
+        gui::highlight_inst [$inst getName] 1
+        dict incr counts LVT
+      }
+    }
+    puts "picture: [dict get $counts LVT] LVT cells yellow, [dict get $counts SLVT] SLVT cells red"
+    save_image -area $::die_box -width $::width $::env(VT_PICTURE)
+  }
+
   # estimated routing demand from the placed nets
   if {[info exists ::env(DENSITY_PICTURE)]} {
     gui::clear_highlights -1
