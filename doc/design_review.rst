@@ -10,7 +10,9 @@ changed plan was reviewed again (section Changed plan). Rows U1 to U3 are the fa
 found when the sizing was reviewed against the first synthesis (section One column
 unit). Rows E1 to E5 and C1 to C6 are the faults found in the two reviews of the counter
 ECO of release 1.1 (section Counter ECO). Rows D1 to D8 are the findings of the two
-reviews of the two-unit derivative, release 2.0 (section Two-unit derivative). Every fix is part of the
+reviews of the two-unit derivative, release 2.0 (section Two-unit derivative), and rows
+F1 to F17 those of the two reviews of its speed grade, release 2.1 (section Speed
+grade at 833 ps). Every fix is part of the
 ldpc_decoder specification or the ldpc_decoder interface. Bench runs are named by their
 test (test=NAME).
 
@@ -529,10 +531,11 @@ two units.
        make the derivative. A hunk added to the bench patch could change the printed
        iteration figure that the goal judges, and the lock would still pass.
      - minor
-     - Open. The locked set is kept outside the project. The bench patch and the
-       derivative's design file are committed and listed in the release notes with the
-       commit that signed them off.
-     - None in the project
+     - Open at release 2.0. The locked set is kept outside the project. The bench patch
+       and the derivative's design file are committed and listed in the release notes with
+       the commit that signed them off. Closed at release 2.1, whose lock holds the ECO's
+       and the derivative's RTL and test patches as released.
+     - The lock check of release 2.1's sign-off
    * - D7
      - The derivative's outline is not in its locked limits, which hold only the die's
        ceiling of 35,500 um2. A core of 219.78 x 157.14 um (45.3%) would pass the
@@ -550,3 +553,145 @@ two units.
      - The specification gives the measured figures.
      - Run dual_floorplan
 
+Speed grade at 833 ps
+=====================
+
+Release 2.1 is release 2.0's function in release 2.0's outline and pins at a core clock
+of 833 ps, with SLVT allowed on up to 32% of the cells. Its plan was reviewed before the
+work began and gave rows F1 to F8. A second review, of the plan, the specification, the
+locked limits and the first set-up against the requirements, gave rows F9 to F17. It
+found no fault in the speed-up arithmetic, the ports' 378 ps share, the iteration time
+(1,152 x 0.833 = 959.6 ns), the die goal, the crossing bounds or the bench's and power
+workload's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With the 30 ps uncertainty the block's share of an ``sd_`` or ``dec_`` path falls
+       from 488 to 378 ps, and release 2.0's ``sd_`` inputs (+62.6 ps) and ``dec_ready``
+       (+95.4 ps) would read -47.4 and -14.6 ps at 833 ps unchanged.
+     - serious
+     - The layout is made from a synthesis at 833 ps and repaired at 833 ps, and the
+       ports keep their registers and cycle. No port group fails on the final layout.
+     - Sign-off's port budgets, and the port timing table of release 2.1 at SS and FF
+   * - F2
+     - Synthesis and repair see SLVT at no area cost, so nothing bounded its share.
+     - serious
+     - Synthesis with LVT and RVT only, SLVT kept out of repair, the tree, hold repair and
+       fill, and a bounded swap after each setup repair. The layout targets check counts
+       the share of every stage's database and fails above 32%.
+     - ``make layout-targets`` and ``make stage-vt-shares``, and the fault slvt_over_cap
+   * - F3
+     - The worst paths must be 72.8 ps (8.3%) faster, and every path with under 110 ps of
+       slack at 943 ps fails.
+     - minor
+     - The paths are read on release 2.0's layout timed at 833 ps.
+     - Run fast_baseline
+   * - F4
+     - The macro read paths were to be read first, though they have about 500 ps to
+       spare and the merge and the ports lead.
+     - minor
+     - As F3.
+     - Run fast_baseline
+   * - F5
+     - A die of 232.000 x 150.000 um meets the die area goal.
+     - minor
+     - The layout targets check holds the die and the core to release 2.0's, and the pins
+       to release 2.0's pin table. The pins are placed from release 2.0's hand-off LEF.
+     - ``make layout-targets``, and the fault moved_pin
+   * - F6
+     - The functional constraints state 943 ps in four places, and the bench and the power
+       workload read the design file's 0.943 ns.
+     - minor
+     - The speed grade's constraints are generated at 833 ps from release 1.0's, whose
+       file keeps its content, and it has a design file of its own.
+     - ``make fast-sdc-check``, sign-off's sdc and power checks, and the DEF content sums
+       of releases 1.0 and 2.0 in ``make signoff``
+   * - F7
+     - The macro power estimates were those of 1.06 GHz.
+     - minor
+     - The limits take them scaled to 1.2 GHz, 1.70 and 3.40 mW.
+     - Sign-off's power and IR checks
+   * - F8
+     - The power and drop estimates were too high.
+     - minor
+     - About 119 mW and 1.0% of drop are expected.
+     - Sign-off's power and IR checks
+   * - F9
+     - The hand-off constraints and the project side of their check read the functional
+       SDC by mode name, so both were written at 943 ps for release 2.1 and the check
+       agreed within 0.1 ps.
+     - serious
+     - Both read the layout's own functional SDC, and the check holds every hand-off
+       clock period to the limits of the layout's configuration.
+     - ``make sdc-check``, whose period check was seen to fail on release 2.0's hand-off
+       SDC against release 2.1's limits
+   * - F10
+     - The outline and pins are held, but a new clock tree moves the insertion delay that
+       a top balanced against release 2.0 (234 ps at SS), and faster output registers
+       would make clock-to-output earlier at FF.
+     - serious
+     - The integration notes give release 2.1's insertion delay and port timing beside
+       release 2.0's, and state that a top must be timed again with release 2.1's views.
+       No output register is SLVT.
+     - The port timing table of release 2.1, checked against its views by ``make
+       sdc-check``
+   * - F11
+     - The plan's budget table missed the worst group, the sequencer's schedule address
+       at -72.8 ps, put the merge at -46 ps against -63.3 ps measured, and aimed the
+       ``dec_ready`` fix at the output formatter, where the worst path of that port ends
+       in the sequencer.
+     - serious
+     - The groups are taken from release 2.0's layout timed at 833 ps.
+     - Run fast_baseline
+   * - F12
+     - The plan went straight to SLVT, though the failing paths are RVT and LVT is free.
+       An RVT cell swapped to SLVT spends the cap for two flavour steps.
+     - minor
+     - The swap takes one flavour step at a time, RVT to LVT without a bound and LVT to
+       SLVT under the cap. The final layout needed no SLVT.
+     - Run fast_trial, and the SLVT share in the run table
+   * - F13
+     - The counting rule of the SLVT share was not written down, the check left physical
+       cells out without looking at their flavour, and the limit could be raised from the
+       environment.
+     - minor
+     - Every standard cell with a function counts (clock, tie and hold cells included),
+       and a physical cell must not be SLVT. The environment can only tighten the limit.
+     - ``make layout-targets``, seen to fail on the fault slvt_over_cap. No SLVT filler
+       was planted.
+   * - F14
+     - The requirements count 1.5 and 3 mW for the macros, and the limits 1.70 and
+       3.40 mW.
+     - minor
+     - Not changed. The requirements' figures are estimates of dynamic power for the
+       1.06 GHz part, and they scale with the clock. The higher figures count more
+       current, so the drop check is the stricter for them.
+     - Sign-off's power and IR checks
+   * - F15
+     - The reset-to-output path of the gated outputs is untimed. Its bound falls from
+       518 to 408 ps (833 ps less the 425 ps output delay), and the timer follows no
+       clear arc by default.
+     - minor
+     - Open, as in release 2.0.
+     - None
+   * - F16
+     - The crossing figures and the bench's sweeps were sized for 943 ps. At 833 ps the
+       clock ratio is 3.0012, so the phase of the two clocks drifts 1 ps a fabric cycle
+       and each trial of a run sees nearly one phase.
+     - minor
+     - See run fast_bench.
+     - Run fast_bench
+   * - F17
+     - The speed grade was not yet wired into the sign-off, CI or the release checks.
+     - minor
+     - ``make signoff`` signs off release 2.1 and checks release 2.0's final DEF sum, and
+       CI runs a lane of its own.
+     - ``make -n signoff`` and CI
