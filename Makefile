@@ -501,11 +501,13 @@ proofs:
 	  $(PROOF_SETTINGS) sh tests/formal/survivors.sh || status=1; exit $$status
 
 # the same proofs on the two-unit copy, with their changed copies under build/dual/formal, then its own;
-# the sub-make stands on a line of its own, so that make -n starts no proof
+# two_unit.sh takes the place of run.sh, whose channel word tasks hold for one unit only
 DUAL_PROOF_SETTINGS = PROOF_SECONDS=$(PROOF_SECONDS) PROOF_RTL=$(DUAL_SRC)/rtl PROOF_OUT=$(DUAL_DIR)/formal
 dual-proofs: $(DUAL_SRC)/applied
 	@rm -f $(DUAL_DIR)/proofs.failed
-	$(MAKE) --no-print-directory proofs $(DUAL_PROOF_SETTINGS) || touch $(DUAL_DIR)/proofs.failed
+	@$(DUAL_PROOF_SETTINGS) sh tests/formal/two_unit.sh || touch $(DUAL_DIR)/proofs.failed
+	@$(DUAL_PROOF_SETTINGS) sh tests/formal/run_order.sh || touch $(DUAL_DIR)/proofs.failed
+	@$(DUAL_PROOF_SETTINGS) sh tests/formal/survivors.sh || touch $(DUAL_DIR)/proofs.failed
 	@$(DUAL_PROOF_SETTINGS) sh tests/formal/dual_survivors.sh || touch $(DUAL_DIR)/proofs.failed
 	@test ! -e $(DUAL_DIR)/proofs.failed || { echo "proofs of the two-unit copy did not pass"; exit 1; }
 
