@@ -44,3 +44,4 @@ dual_signoff_1,sign-off,37.2,0.0,,5.2,0,0,13251,53.3,dual_signoff_1.rst
 dual_bench,bench mutants and proofs at two units,,,,,,,,,dual_bench.rst
 dual_drc_draws,drc draws,,,,,,0,,,dual_drc_draws.rst
 release_2_0,release sign-off,37.2,0.0,,5.2,0,0,13251,53.3,release_2_0.rst
+dual_proofs_two_unit,proofs at two units,,,,,,,,,dual_proofs_two_unit.rst
