@@ -77,6 +77,36 @@ timing-table BUILD_DIR=build/dual/layout``):
 
 .. include:: port_timing_2.0.rst
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 at a core clock of 833 ps (specification, section Release
+2.1). Its outline, pins, pin layers and shapes, port budgets, register map, modes and
+scan ports are release 2.0's, so it takes release 2.0's place in a chip whose core clock
+runs at 1.2 GHz. It has its own views under the same cell name, and, as release 2.0, it
+cannot share a chip with release 1.x.
+
+- The views are committed in ``views/2.1/`` and built by ``make views
+  BUILD_DIR=build/fast/layout`` into ``build/fast/layout/views/``. The SPEF is sign-off's
+  extraction. The stand-alone SDC of mode func gives ``core_clk`` at 833 ps.
+- The die, the signal pins and the supply pins are those of the release 2.0 tables
+  above. The layout targets check holds release 2.1's layout to them.
+- The ``sd_`` and ``dec_`` ports keep 425 ps of outside delay, which leaves the block
+  378 ps of an 833 ps cycle, and ``ahb_`` keeps 1.25 ns. The reset inputs are bounded to
+  833 ps on the wire, against 943 ps in release 2.0.
+- The clock tree is new. Its insertion delay is 228 ps at SS (sign-off's mean, run
+  fast_signoff_1), 6 ps under release 2.0's, and the arrivals at the reference registers
+  below are 6 to 10 ps earlier than release 2.0's. A top closed against release 2.0
+  must therefore be timed again with release 2.1's views, and its hold on the port paths
+  checked at FF in particular.
+- No cell of the block is SLVT. 11,700 cells are LVT, against 7,133 in release 2.0.
+- The block draws about 119 mW at the workload's activity (estimate, with the macro
+  estimates scaled to 1.2 GHz), and its static drop is 1.00% on VDD.
+
+The port timing of release 2.1 (``make timing-table BUILD_DIR=build/fast/layout``):
+
+.. include:: port_timing_2.1.rst
+
 Hand-off views
 ==============
 

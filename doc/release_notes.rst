@@ -2,6 +2,81 @@
 ldpc_decoder release notes
 ===========================
 
+Release 2.1
+===========
+
+Release 2.1 is the 1.2 GHz speed grade of release 2.0: release 2.0's function cycle for
+cycle at every port, in release 2.0's outline with its pins, closed at a core clock of
+833 ps. It replaces release 2.0 in a chip whose core clock runs at 1.2 GHz, and a top
+closed against release 2.0 must be timed again with its views (integration notes,
+section Release 2.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Configuration
+     - Release 2.0's copy of the sources, with no RTL change, synthesized and laid out at
+       833 ps. 1,152 core cycles an iteration, 959.6 ns
+   * - Outline and pins
+     - Release 2.0's die (220.320 x 157.950 um), core, floorplan and pin shapes, the pins
+       placed from release 2.0's hand-off LEF
+   * - Vt
+     - No SLVT cell, 11,700 LVT cells of 83,043 (run fast_trial)
+   * - Release commit
+     - Named in run release_2_1, which signs off releases 1.0, 1.1, 2.0 and 2.1 from a
+       clean checkout of it
+   * - Sign-off
+     - SIGNOFF PASS of ``signoff/ldpc_decoder_fast.toml``, with the project's own checks
+       passing on its layout
+   * - Committed views
+     - ``views/2.1/ldpc_decoder.lef``, ``views/2.1/ldpc_decoder.slow.lib`` and
+       ``views/2.1/ldpc_decoder.fast.lib``, checked by its sign-off
+   * - Built views
+     - ``make views BUILD_DIR=build/fast/layout``, into ``build/fast/layout/views/``
+   * - Sources that sign it off
+     - ``fast/design.json``, ``fast/tb.patch``, ``constraints/func_fast.sdc`` (generated
+       from ``constraints/func.sdc``) and ``flow/fast_settings.tcl`` at the release
+       commit, beside release 2.0's
+
+The worst setup paths of the final layout at SS, by the units they start and end in
+(``scripts/path_groups.py`` on sign-off's extraction, in a session that reads the port
+delays a few ps tighter than sign-off, whose worst is the ``sd_valid`` path at
++21.9 ps):
+
+==============  ==============  =======  ======  ============  =================================
+Start           End             Slack    Stages  Vt            Worst path
+==============  ==============  =======  ======  ============  =================================
+``sd_valid``    u_loader        +17.3    10      LVT 7 RVT 3   into ``beat_data[68]``
+g_unit[1]       g_unit[1]       +33.0    18      LVT 18        ``u1_h0[2]`` into ``u2_app[58]``
+g_unit[0]       g_unit[0]       +35.7    16      LVT 14 RVT 2  ``u4_deviation0[1]`` into
+                                                               ``result[0][62]``
+g_bank[1]       g_bank[1]       +47.7    13      LVT 7 RVT 6   ``wb_data[5]`` into
+                                                               ``wb_data[43]``
+g_bank[2]       g_bank[2]       +50.8    15      LVT 11 RVT 4  ``wb_data[21]`` into
+                                                               ``wb_data[46]``
+g_bank[3]       g_bank[3]       +57.2    12      LVT 8 RVT 4   ``merge_hit`` into
+                                                               ``wb_data[45]``
+``dec_ready``   u_output        +76.8    8       LVT 6 RVT 2   into ``dec_last``
+==============  ==============  =======  ======  ============  =================================
+
+Slacks are in ps. The sequencer's schedule address, release 2.0's worst path at 833 ps,
+now has +91.1 ps.
+
+Known limits of release 2.1, beside those of release 2.0:
+
+- Worst hold at FF is +3.5 ps, inside the decision store, and the setup margin at SS
+  is 21.9 ps, on the ``sd_valid`` input.
+- The clock tree is new, and its arrivals are 6 to 10 ps earlier than release 2.0's.
+- The bounded Vt swap never ran on this layout, because no setup repair left a path
+  failing. It was run only on a test database with a tighter clock.
+- Power is 118.6 mW and the static drop 1.00% on VDD, both on the macro power
+  estimates scaled to 1.2 GHz.
+- The reset-to-output paths of ``sd_ready``, ``dec_valid``, ``ahb_hreadyout`` and
+  ``ahb_hresp`` are not timed (design review, row F15).
+
 Release 2.0
 ===========
 

@@ -1520,3 +1520,97 @@ congestion, network region       0.71%, no overflow          dual_signoff_1
 The SRAM paths rest on typical-only timing views, and power and IR drop on the macro
 power estimates.
 
+
+Release 2.1: 1.2 GHz speed grade
+================================
+
+Release 2.1 is release 2.0 at a core clock of 833 ps (1.2 GHz), for the controller's
+faster part. Its function is release 2.0's cycle for cycle at every port, and it has
+release 2.0's outline, pins, port budgets, fabric clock, modes and scan ports, so it
+takes release 2.0's place in a faster chip. An iteration takes 1,152 cycles, 959.6 ns.
+Releases 1.0, 1.1 and 2.0 stay as released and build from the same checkout.
+
+Sources and constraints
+-----------------------
+
+The RTL is release 2.0's copy, with no patch of its own. The testbench is release 2.0's
+with ``fast/tb.patch`` (section Verification at 833 ps). The functional constraints
+``constraints/func_fast.sdc`` are generated from ``constraints/func.sdc`` by
+``scripts/period_sdc.py``, which sets 833 ps in the clock and in the one-cycle bounds of
+the core reset and the two crossings, and refuses the copy unless exactly those four
+lines change. The design file ``fast/design.json`` gives ``core_clk`` 0.833 ns, which the
+bench and the power workload follow. Its sign-off configuration is
+``signoff/ldpc_decoder_fast.toml``, with the locked limits of level
+``ldpc_decoder_fast``.
+
+Timing budget
+-------------
+
+The ports keep their 425 ps outside delay, so with the 30 ps uncertainty the block's
+share of an ``sd_`` or ``dec_`` path falls from 488 to 378 ps. Release 2.0's worst
+internal path took 943 - 30 - 37.2 = 875.8 ps with setup time, and 803 ps remain at
+833 ps, so it had to become 72.8 ps (8.3%) faster. Timed at 833 ps, release 2.0's layout
+fails on 820 endpoints, led by the sequencer's schedule address (-72.8 ps), the column
+units (-66.7 ps) and the banks' merge with forwarding (-63.3 ps). Every failing path is
+cell delay in RVT cells, with under 16 ps of wire (run fast_baseline).
+
+Release 2.1 is laid out from a synthesis at 833 ps by release 2.0's stages, repaired at
+833 ps, which chose LVT cells where the paths needed them. No group fails on the final
+layout, so no port register moved, no enable decode was duplicated by hand and the merge
+keeps its structure. The worst setup path is the ``sd_valid`` input into the loader's
+beat registers, with +21.9 ps at SS (run fast_signoff_1).
+
+Vt plan
+-------
+
+LVT and RVT are free, and SLVT may take at most 32% of the cells. The share counts every
+standard cell that has a function, clock, tie and hold cells included. The physical cells
+(fill, decap, taps and end caps) are left out of the count and must not be SLVT.
+
+Synthesis uses LVT and RVT only, and SLVT is kept out of every repair, the clock tree,
+hold repair and fill. After each setup repair (placement, clock tree, global route and
+the ECO stage), a bounded swap takes the cells of the paths that still fail, worst first,
+one flavour step at a time to a twin of the same footprint: RVT to LVT without a bound,
+then LVT to SLVT up to 30% of the cells. Registers, clock gates and ties keep their
+flavour, and a cell with under 10 ps of hold slack at FF is passed over. The layout
+targets check counts the share of every stage's database and fails above 32%. The final
+layout has no SLVT cell and 11,700 LVT cells, since no setup repair left a path failing
+and the swap never ran (run fast_trial).
+
+Outline and pins
+----------------
+
+The die (220.320 x 157.950 um), the core and the floorplan are release 2.0's. The pin
+stage places every signal pin at its shape in release 2.0's hand-off LEF
+(``views/2.0/ldpc_decoder.lef``), so the pins do not follow the placement. The layout
+targets check holds the die and the core to release 2.0's, and the pins, the reserved
+M7 stripes and the supply pins to release 2.0's pin tables.
+
+Verification at 833 ps
+----------------------
+
+The bench is release 2.0's at 833 ps, with ``fast/tb.patch`` for the cases of the speed
+grade (run fast_bench). ``make dual-proofs`` states the word register's schedule and the
+channel word for two units (run dual_proofs_two_unit).
+
+Figures
+-------
+
+===============================  ==========================  ==============
+Figure                           Value                       Run
+===============================  ==========================  ==============
+iteration_cycles, iteration      1,152, 959.6 ns             fast_signoff_1
+setup, func SS / TT / FF         +21.9 / +126.9 / +183.2 ps  fast_signoff_1
+setup, shift SS                  +6.65 ns                    fast_signoff_1
+hold, FF / TT / SS               +3.5 / +16.6 / +29.6 ps     fast_signoff_1
+clock skew / port register skew  19.2 / 8.4 ps               fast_signoff_1
+insertion delay, core_clk, SS    228 ps                      fast_signoff_1
+SLVT, LVT cells                  0, 11,700 of 83,043         fast_signoff_1
+power (estimate)                 118.6 mW                    fast_signoff_1
+static IR drop, VDD (estimate)   1.00%                       fast_signoff_1
+cell area, utilization           13,311 um2, 52.9%           fast_signoff_1
+congestion, network region       0.77%, no overflow          fast_signoff_1
+===============================  ==========================  ==============
+
+The SRAM paths rest on typical-only timing views, and power and IR drop on the macro
+power estimates, scaled to 1.2 GHz (1.70 mW a 64x64 macro, 3.40 mW a 256x128 macro).
