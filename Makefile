@@ -485,6 +485,11 @@ FAST_CI_CHECKS ?= lock,design,bench,coverage,mutants
 fast-bench-check: $(FAST_SRC)/applied
 	signoff run signoff/$(TOP)_fast.toml --only $(FAST_CI_CHECKS) --out build/signoff_ci_fast
 
+# release 2.0's survivor proofs on the speed grade's copy, outside CI
+.PHONY: fast-proofs
+fast-proofs: $(FAST_SRC)/applied
+	PROOF_SECONDS=$(PROOF_SECONDS) PROOF_RTL=$(FAST_SRC)/rtl PROOF_OUT=$(FAST_DIR)/formal sh tests/formal/dual_survivors.sh
+
 # faults for the sign-off, last so that none of their targets becomes the default
 include tools/faults.mk
 

@@ -1,6 +1,6 @@
 #!/bin/sh
-# Proofs for the two-unit copy's own survivor and unreached branch, run from the project root
-# by make dual-proofs. Every task must end as its .sby file expects.
+# Proofs for the two-unit copy's own survivors and unreached branch, run from the project root
+# by make dual-proofs and make fast-proofs. Every task must end as its .sby file expects.
 set -u
 
 rtl=${PROOF_RTL:-build/dual/src/rtl}
@@ -26,7 +26,15 @@ edit bank3_entries_control "$rtl/check_crossbar.sv" '69s/merge_dev\[b\] <= port_
 # half of a slot, which two units never enter. The control enters it.
 edit one_half_control "$rtl/sequencer.sv" "s/if (t == 6'd63 \&\& COLUMN_UNITS == 1) begin/if (t == 6'd63) begin/"
 
+# Seed 2 survivor 11: bit 71 of unit B's held channel word (symbol 5) inverted at the register
+# output, which the hold feeds back, so the bit toggles in every cycle after a load. A
+# decoding column reads symbol 5 an odd number of cycles after the load, and sees the true
+# bit. The control moves the change to bit 59 (symbol 4), read an even number of cycles after.
+edit symbol_hold "$rtl/symbol_select.sv" "28s/current <= word;/current <= word ^ (240'd1 << 191); end else begin current <= current ^ (240'd1 << 191);/" _mutant
+edit symbol_hold_control "$rtl/symbol_select.sv" "28s/current <= word;/current <= word ^ (240'd1 << 179); end else begin current <= current ^ (240'd1 << 179);/" _mutant
+
 prove tests/formal/crossbar_miter.sby bank3_entries_control bank3_entries
 prove tests/formal/sequencer_invariants.sby one_half_control one_half
+prove tests/formal/symbol_hold.sby symbol_hold_control symbol_hold
 
 exit $status
