@@ -485,6 +485,11 @@ FAST_CI_CHECKS ?= lock,design,bench,coverage,mutants
 fast-bench-check: $(FAST_SRC)/applied
 	signoff run signoff/$(TOP)_fast.toml --only $(FAST_CI_CHECKS) --out build/signoff_ci_fast
 
+# the done-counter reset bench on the speed grade's copy at 833 ps, for seed 3's survivor 99, outside CI
+.PHONY: fast-reset-bench
+fast-reset-bench: $(FAST_SRC)/applied
+	sh tests/survivors/done_reset_fast.sh
+
 # release 2.0's survivor proofs on the speed grade's copy, outside CI
 .PHONY: fast-proofs
 fast-proofs: $(FAST_SRC)/applied
