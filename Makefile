@@ -527,6 +527,16 @@ FAST_CI_CHECKS ?= lock,design,bench
 fast-bench-check: $(FAST_SRC)/applied
 	signoff run signoff/$(TOP)_fast.toml --only $(FAST_CI_CHECKS) --out build/signoff_ci_fast
 
+# the done-counter reset bench on the speed grade's copy at 833 ps, for seed 3's survivor 99, outside CI
+.PHONY: fast-reset-bench
+fast-reset-bench: $(FAST_SRC)/applied
+	sh tests/survivors/done_reset_fast.sh
+
+# release 2.0's survivor proofs on the speed grade's copy, outside CI
+.PHONY: fast-proofs
+fast-proofs: $(FAST_SRC)/applied
+	PROOF_SECONDS=$(PROOF_SECONDS) PROOF_RTL=$(FAST_SRC)/rtl PROOF_OUT=$(FAST_DIR)/formal sh tests/formal/dual_survivors.sh
+
 # faults for the sign-off, last so that none of their targets becomes the default
 include tools/faults.mk
 
