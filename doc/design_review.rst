@@ -11,7 +11,7 @@ found when the sizing was reviewed against the first synthesis (section One colu
 unit). Rows E1 to E5 and C1 to C6 are the faults found in the two reviews of the counter
 ECO of release 1.1 (section Counter ECO). Rows D1 to D8 are the findings of the two
 reviews of the two-unit derivative, release 2.0 (section Two-unit derivative), and rows
-F1 to F17 those of the two reviews of its speed grade, release 2.1 (section Speed
+F1 to F18 those of the two reviews of its speed grade, release 2.1 (section Speed
 grade at 833 ps). Every fix is part of the
 ldpc_decoder specification or the ldpc_decoder interface. Bench runs are named by their
 test (test=NAME).
@@ -559,7 +559,8 @@ Speed grade at 833 ps
 Release 2.1 is release 2.0's function in release 2.0's outline and pins at a core clock
 of 833 ps, with SLVT allowed on up to 32% of the cells. Its plan was reviewed before the
 work began and gave rows F1 to F8. A second review, of the plan, the specification, the
-locked limits and the first set-up against the requirements, gave rows F9 to F17. It
+locked limits and the first set-up against the requirements, gave rows F9 to F17, and
+the bench at 833 ps gave row F18. It
 found no fault in the speed-up arithmetic, the ports' 378 ps share, the iteration time
 (1,152 x 0.833 = 959.6 ns), the die goal, the crossing bounds or the bench's and power
 workload's clock.
@@ -687,7 +688,9 @@ workload's clock.
        clock ratio is 3.0012, so the phase of the two clocks drifts 1 ps a fabric cycle
        and each trial of a run sees nearly one phase.
      - minor
-     - See run fast_bench.
+     - The windows and bounds of every run were checked at 833 ps against 943 ps, and
+       each run passes every phase offset at least five times by the drift. A run's
+       trials see nearly one phase, which the windows counted in core cycles allow.
      - Run fast_bench
    * - F17
      - The speed grade was not yet wired into the sign-off, CI or the release checks.
@@ -695,3 +698,15 @@ workload's clock.
      - ``make signoff`` signs off release 2.1 and checks release 2.0's final DEF sum, and
        CI runs a lane of its own.
      - ``make -n signoff`` and CI
+   * - F18
+     - Release 2.0's bench fails at 833 ps in test=reset_sweep. A core reset 0 cycles
+       after a status beat clears the done request within one or two core cycles, which
+       the fabric may miss, as the interface allows, but the counter check demanded the
+       count. At 943 ps a fabric edge fell inside the pulse by the clocks' phase.
+     - serious
+     - ``fast/tb.patch`` leaves open a status beat sent less than one core period and one
+       fabric period before a fall of core_rst_n. The speed grade's patch therefore
+       changes one check of the released bench, beside the cases it adds. Release 2.0's
+       bench stays as released.
+     - test=reset_sweep, whose check still fails on a copy whose done request comes four
+       core cycles late (run fast_bench)

@@ -1490,13 +1490,17 @@ proved unreachable at two units (``one_half``). The default mutant draw catches 
 and its survivor, bit 35 of bank 3's entries in ``check_crossbar``, is proved invisible
 (``bank3_entries``). ``make dual-reset-bench`` gives the reset bench's nine results.
 
-``make dual-proofs`` runs release 1.x's proofs on the two-unit copy. All pass, with their
-controls failing, but two groups that hold for one unit only. The second unit reads the
-channel macro a cycle after the first, so the word register's schedule
-(``word_schedule`` ``ready``) fails, and the ``channel_word`` harness does not build.
-Survivor 96, which they proved invisible at one unit, is therefore visible at two, and
-the workload run fails on it at the first beat. The figures, and the survivors of draws
-with seeds 2 to 4, are in run dual_bench.
+``make dual-proofs`` runs release 1.x's proofs on the two-unit copy. Two groups hold for
+one unit only, because the second unit reads the channel macro a cycle after the first:
+the word register's schedule (``word_schedule`` ``ready`` and its two controls) and the
+four ``channel_word`` tasks. They are listed as not run, and their two-unit forms run in
+their place. ``word_schedule_dual`` proves on the sequencer and the loader that the two
+units never fetch in one cycle and that each unit's word is still held at its use, and
+``channel_word_dual`` proves that each unit's channel values are those of its own latest
+fetch. Both pass, and their seven faults fail (run dual_proofs_two_unit). Which word a
+unit fetches is left to the bench. Survivor 96, proved invisible at one unit, is visible
+at two, and the workload run fails on it at the first beat. The figures, and the
+survivors of draws with seeds 2 to 4, are in run dual_bench.
 
 Figures
 -------
