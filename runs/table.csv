@@ -52,3 +52,4 @@ fast_trial_2,signoff timing,22.3,0.0,,1.6,0,,,,0.0,fast_trial.rst
 fast_trial_3,global route,18.2,0.0,,8.6,0,,13477,53,0.0,fast_trial.rst
 fast_trial_3,signoff timing,21.9,0.0,,3.5,0,,13268,52.8,0.0,fast_trial.rst
 dual_proofs_two_unit,proofs at two units,,,,,,,,,,dual_proofs_two_unit.rst
+dual_drc_all,drc draws,,,,,,0,,,0.0,dual_drc_all.rst
