@@ -48,3 +48,21 @@ ldpc_decoder_eco,setup_slack_ns,0.043677
 ldpc_decoder_eco,synth_cells,59184
 ldpc_decoder_eco,timed_endpoints,76970
 ldpc_decoder_eco,wire_length_um,373742
+ldpc_decoder_fast,bench_column_units,2
+ldpc_decoder_fast,bench_iteration_cycles,1152
+ldpc_decoder_fast,cell_area_um2,13311.2
+ldpc_decoder_fast,column_units,2
+ldpc_decoder_fast,core_area_um2,33987.1
+ldpc_decoder_fast,die_area_um2,34799.5
+ldpc_decoder_fast,excepted_endpoints,304
+ldpc_decoder_fast,exceptions,17
+ldpc_decoder_fast,hold_slack_ns,0.003534
+ldpc_decoder_fast,iteration_cycles,1152
+ldpc_decoder_fast,iteration_ns,959.616
+ldpc_decoder_fast,max_delays_ns,13.333
+ldpc_decoder_fast,period_ns,0.833
+ldpc_decoder_fast,power_mw,118.616
+ldpc_decoder_fast,setup_slack_ns,0.021927
+ldpc_decoder_fast,synth_cells,74983
+ldpc_decoder_fast,timed_endpoints,84970
+ldpc_decoder_fast,wire_length_um,410872

@@ -53,3 +53,4 @@ fast_trial_3,global route,18.2,0.0,,8.6,0,,13477,53,0.0,fast_trial.rst
 fast_trial_3,signoff timing,21.9,0.0,,3.5,0,,13268,52.8,0.0,fast_trial.rst
 dual_proofs_two_unit,proofs at two units,,,,,,,,,,dual_proofs_two_unit.rst
 dual_drc_all,drc draws,,,,,,0,,,0.0,dual_drc_all.rst
+fast_signoff_1,full sign-off,21.9,0.0,,3.5,0,0,13311,52.9,0.0,fast_signoff_1.rst
