@@ -76,6 +76,10 @@ Known limits of release 2.1, beside those of release 2.0:
   estimates scaled to 1.2 GHz.
 - The reset-to-output paths of ``sd_ready``, ``dec_valid``, ``ahb_hreadyout`` and
   ``ahb_hresp`` are not timed (design review, row F15).
+- Sign-off's DRC ran on 11 draws, 274 of the die's 368 windows, with no violation. The
+  other 94, 58 of them over macros, were not drawn (run fast_drc_draws).
+- ``fast/tb.patch`` changes one check of release 2.0's bench beside adding cases
+  (design review, row F18).
 
 Release 2.0
 ===========

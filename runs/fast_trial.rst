@@ -11,13 +11,13 @@ each was timed by sign-off's slack and electrical checks alone::
   make build/fast/layout/14_finish.odb BUILD_DIR=build/fast/layout
   signoff run signoff/ldpc_decoder_fast.toml -D layout=build/fast/layout --only slack,electrical --out ...
 
-===========  ==============================  =============  ============  ===========  ==========  ====
+===========  ==============================  =============  ============  ===========  ===========  ====
 trial        change                          global route   routed flow   sign-off SS  sign-off FF  SLVT
-===========  ==============================  =============  ============  ===========  ==========  ====
-1            release 2.0's stages at 833 ps  +24.2 / +6.5   +25.5 / +4.6  +34.0        +1.5        0
-2            hold margin 10 ps before route  +16.3 / +10.4  +20.3 / +4.8  +22.3        +1.6        0
-3            pins from release 2.0's LEF     +18.2 / +8.6   +15.1 / +3.7  +21.9        +3.5        0
-===========  ==============================  =============  ============  ===========  ==========  ====
+===========  ==============================  =============  ============  ===========  ===========  ====
+1            release 2.0's stages at 833 ps  +24.2 / +6.5   +25.5 / +4.6  +34.0        +1.5         0
+2            hold margin 10 ps before route  +16.3 / +10.4  +20.3 / +4.8  +22.3        +1.6         0
+3            pins from release 2.0's LEF     +18.2 / +8.6   +15.1 / +3.7  +21.9        +3.5         0
+===========  ==============================  =============  ============  ===========  ===========  ====
 
 Global-route and routed figures are the flow's own setup and hold slack in ps, sign-off's
 the worst setup at SS and hold at FF in mode func. Every trial passed all 39 slack items

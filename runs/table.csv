@@ -54,3 +54,4 @@ fast_trial_3,signoff timing,21.9,0.0,,3.5,0,,13268,52.8,0.0,fast_trial.rst
 dual_proofs_two_unit,proofs at two units,,,,,,,,,,dual_proofs_two_unit.rst
 dual_drc_all,drc draws,,,,,,0,,,0.0,dual_drc_all.rst
 fast_signoff_1,full sign-off,21.9,0.0,,3.5,0,0,13311,52.9,0.0,fast_signoff_1.rst
+fast_drc_draws,drc draws,,,,,,0,,,0.0,fast_drc_draws.rst
