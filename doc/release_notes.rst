@@ -26,11 +26,12 @@ section Release 2.1).
    * - Vt
      - No SLVT cell, 11,700 LVT cells of 83,043 (run fast_trial)
    * - Release commit
-     - Named in run release_2_1, which signs off releases 1.0, 1.1, 2.0 and 2.1 from a
-       clean checkout of it
+     - bfefe94. ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of it signs
+       off releases 1.0, 1.1, 2.0 and 2.1, with every fault planted (run release_2_1).
+       Later commits add only run records and documents
    * - Sign-off
-     - SIGNOFF PASS of ``signoff/ldpc_decoder_fast.toml``, with the project's own checks
-       passing on its layout
+     - SIGNOFF PASS of ``signoff/ldpc_decoder_fast.toml`` in runs fast_signoff_1 and
+       release_2_1, with the project's own checks passing on its layout
    * - Committed views
      - ``views/2.1/ldpc_decoder.lef``, ``views/2.1/ldpc_decoder.slow.lib`` and
        ``views/2.1/ldpc_decoder.fast.lib``, checked by its sign-off
