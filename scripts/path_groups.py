@@ -2,8 +2,9 @@
 """Group the worst setup paths of a timing report by the units they start and end in.
 
 Reads the JSON path reports written by worst_paths.tcl, one a clock period, and prints
-a table with each group's path count, worst slack at each period, and for the worst
-path of the group its stages, cell and wire delay, largest fanout and Vt mix.
+a table with each group's failing paths and worst slack at each period, and for the
+group's worst path in the last report its stages, launch time, cell and wire delay,
+largest fanout and Vt mix.
 """
 import argparse
 import json
@@ -101,7 +102,9 @@ def load(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("reports", nargs="+", help="PERIOD=REPORT.json, the first one decides the groups")
+    parser.add_argument("reports", nargs="+",
+                        help="PERIOD=REPORT.json; the groups are those of every report, and each group's worst path "
+                             "is described from the last report that has it")
     parser.add_argument("--def", dest="layout", help="the layout's DEF, for the fanout of the nets on each worst path")
     args = parser.parse_args()
     periods = []
