@@ -100,6 +100,8 @@ def main():
     parser.add_argument("--region", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"))
     parser.add_argument("--list", action="store_true", help="print the windows of interest that no run drew")
     parser.add_argument("--drawn", action="store_true", help="print the windows that each run drew")
+    parser.add_argument("--growth", action="store_true",
+                        help="print after each run how many windows it added and how many the runs so far drew")
     parser.add_argument("folders", nargs="+")
     args = parser.parse_args()
 
@@ -123,9 +125,13 @@ def main():
     every = set()
     for folder in args.folders:
         windows = drawn_windows(folder, grid)
+        added = len(windows - every)
         every |= windows
         counts = ", ".join(f"{len(windows & keys)} {name}" for name, keys in interest.items())
         print(f"{folder}: {len(windows)} windows drawn{', ' if counts else ''}{counts}")
+        if args.growth:
+            so_far = ", ".join(f"{len(every & keys)} {name}" for name, keys in interest.items())
+            print(f"  {added} new, {len(every)} so far{', ' if so_far else ''}{so_far}")
         if args.drawn:
             print("  " + " ".join(f"{column},{row}" for column, row in sorted(windows)))
     counts = ", ".join(f"{len(every & keys)} of {len(keys)} {name}" for name, keys in interest.items())
