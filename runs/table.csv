@@ -56,3 +56,4 @@ dual_drc_all,drc draws,,,,,,0,,,0.0,dual_drc_all.rst
 fast_signoff_1,full sign-off,21.9,0.0,,3.5,0,0,13311,52.9,0.0,fast_signoff_1.rst
 fast_drc_draws,drc draws,,,,,,0,,,0.0,fast_drc_draws.rst
 release_2_1,release sign-off,21.9,0.0,,3.5,0,0,13311,52.9,0.0,release_2_1.rst
+drc_draws_40,drc draws,,,,,,0,,,0.0,drc_draws_40.rst
