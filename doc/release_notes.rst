@@ -77,8 +77,9 @@ Known limits of release 2.1, beside those of release 2.0:
   estimates scaled to 1.2 GHz.
 - The reset-to-output paths of ``sd_ready``, ``dec_valid``, ``ahb_hreadyout`` and
   ``ahb_hresp`` are not timed (design review, row F15).
-- Sign-off's DRC ran on 11 draws, 274 of the die's 368 windows, with no violation. The
-  other 94, 58 of them over macros, were not drawn (run fast_drc_draws).
+- Sign-off's DRC ran on 60 draws, 338 of the die's 368 windows, with no violation (runs
+  fast_drc_draws and drc_draws_40). The other 30 were not drawn and not checked: 18 meet a
+  macro, and the rest hold fill with at most 10 other cells.
 - ``fast/tb.patch`` changes one check of release 2.0's bench beside adding cases
   (design review, row F18).
 
@@ -135,7 +136,9 @@ Known limits of release 2.0, beside those of release 1.1:
 - Power is 104.9 mW and the static IR drop 0.88% on VDD, both on the macro power
   estimates.
 - Sign-off's DRC ran on four draws, 194 of the die's 368 windows, with no violation (run
-  dual_drc_draws).
+  dual_drc_draws). Later draws on the released layout brought it to 40 draws and 324
+  windows, with no violation; the other 44 were not checked (runs dual_drc_all and
+  drc_draws_40).
 - ``make dual-proofs`` fails on the word register's schedule and the channel word, which
   hold for one unit only. Survivor 96 of release 1.0 is visible at two units and caught
   by the workload run there. Mutant draws with seeds 2 to 4 left survivors 7, 8, 11 and

@@ -104,3 +104,9 @@ covering the die. At about 12 minutes a draw on four cores the other 26 would ne
 five more hours, and at the rate at which the macro windows came in, 40 draws would not
 be sure to reach all of them. The 72 windows above have not been checked by DRC on this
 layout.
+
+Later
+=====
+
+Seeds 15 to 40 were drawn on the same layout in run drc_draws_40, which brought release
+2.0 to 40 draws and 324 of 368 windows.

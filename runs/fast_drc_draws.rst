@@ -127,3 +127,9 @@ was not reached. The 94 windows listed above have not been checked by DRC on thi
 layout.
 
 The 10 seed draws took 9845 s of wall time (2.7 hours) in all, from 08:26 to 11:10 UTC.
+
+Later
+=====
+
+Seeds 12 to 60 were drawn on the same layout in run drc_draws_40, which brought release
+2.1 to 40 draws and 324 of 368 windows, and to 60 draws and 338.
