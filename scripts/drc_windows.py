@@ -122,16 +122,17 @@ def main():
     for name, windows in interest.items():
         print(f"{name}: {len(windows)} windows")
 
+    def tally(windows):
+        return "".join(f", {len(windows & keys)} {name}" for name, keys in interest.items())
+
     every = set()
     for folder in args.folders:
         windows = drawn_windows(folder, grid)
         added = len(windows - every)
         every |= windows
-        counts = ", ".join(f"{len(windows & keys)} {name}" for name, keys in interest.items())
-        print(f"{folder}: {len(windows)} windows drawn{', ' if counts else ''}{counts}")
+        print(f"{folder}: {len(windows)} windows drawn{tally(windows)}")
         if args.growth:
-            so_far = ", ".join(f"{len(every & keys)} {name}" for name, keys in interest.items())
-            print(f"  {added} new, {len(every)} so far{', ' if so_far else ''}{so_far}")
+            print(f"  {added} new, {len(every)} so far{tally(every)}")
         if args.drawn:
             print("  " + " ".join(f"{column},{row}" for column, row in sorted(windows)))
     counts = ", ".join(f"{len(every & keys)} of {len(keys)} {name}" for name, keys in interest.items())
