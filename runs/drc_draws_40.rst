@@ -168,6 +168,12 @@ a macro. The windows left out hold 136 such cells in release 2.1 and 342 in rele
 The draw thus picks windows with few cells seldom, and the macro interiors and the fill
 corners stay undrawn.
 
+The cell counts and the macro overlaps in this record were made by a one-off reading of
+each final DEF (the COMPONENTS section: each cell's placed origin, leaving out names with
+FILL, DECAP or TAP and the macros; the macros' outlines from their placed origins and the
+kit's LEF sizes) that was not committed. They are not rebuilt by any make target; the
+window lists themselves come from ``scripts/drc_windows.py``.
+
 Release 2.1 beyond 40 draws
 ===========================
 
