@@ -1,5 +1,6 @@
 # faults for the sign-off's faults check, each damaging one built database of the copy in place
-.PHONY: fault-squeezed-core fault-narrow-core fault-turned-macro fault-strap-on-bus-stripe fault-crowded-route fault-slvt-over-cap
+.PHONY: fault-squeezed-core fault-narrow-core fault-turned-macro fault-strap-on-bus-stripe fault-crowded-route fault-slvt-over-cap \
+  fault-spare-gate-driving
 
 # an outline drawn from a wrong aspect ratio, and one too narrow for the channel pair and bank block
 fault-squeezed-core:
@@ -20,3 +21,7 @@ fault-crowded-route:
 # the speed grade's layout with a third of its cells SLVT
 fault-slvt-over-cap:
 	FAULT_DB=$(BUILD_DIR)/final.odb $(PNR) tests/faults/slvt_over_cap.tcl
+
+# a spare gate's input taken off its tie net onto the output of another gate of its island
+fault-spare-gate-driving:
+	FAULT_DB=$(BUILD_DIR)/final.odb $(PNR) tests/faults/spare_gate_driving.tcl
