@@ -59,6 +59,34 @@ VT_LIST := LVT RVT SLVT
 STAGE_SCRIPT_3_pins := flow/held_pins.tcl
 STAGE_INPUTS_3_pins := views/2.0/ldpc_decoder.lef
 endif
+# release 2.2, release 2.1 laid out again from its synthesis with islands of spare cells, which a stage of its own adds
+# after global placement, with the settings of flow/spare_settings.tcl on top of release 2.1's
+SPARE_LAYOUT := build/spare/layout
+ifeq ($(BUILD_DIR),$(SPARE_LAYOUT))
+DERIVATIVE ?= spare
+endif
+ifeq ($(DERIVATIVE),spare)
+FLOW_SETTINGS := flow/dual_settings.tcl flow/fast_settings.tcl flow/spare_settings.tcl
+NETLIST := build/fast/synth/$(TOP).v
+SYNTH_DIR := build/fast/synth
+SIM_DIR := $(BUILD_DIR)/sim
+SIGNOFF_CONFIG := ldpc_decoder_spare
+COMMITTED_VIEWS := views/2.2
+PORT_TIMING_DOC := doc/port_timing_2.2.rst
+PIN_DOCS := doc/pins_2.0.csv doc/pin_groups_2.0.rst doc/outline_2.0.rst
+VIEWS_SCRIPT := flow/eco_views.tcl
+VIEWS_SPEF_RULE = 1
+FUNC_SDC := constraints/func_fast.sdc
+VT_LIST := LVT RVT SLVT
+STAGE_SCRIPT_3_pins := flow/held_pins.tcl
+STAGE_INPUTS_3_pins := views/2.0/ldpc_decoder.lef
+STAGE_INPUTS_7_scan_stitch := $(BUILD_DIR)/6_spares.odb
+endif
+# the metal-only trial on a copy of release 2.2's final layout, which is not released
+METAL_LAYOUT := build/spare/metal
+ifeq ($(BUILD_DIR),$(METAL_LAYOUT))
+FINAL_STAGE ?= 15_metal_change
+endif
 FINAL_STAGE ?= 14_finish
 GLOBAL_ROUTE_DB ?= $(BUILD_DIR)/11_global_route.odb
 SIGNOFF_CONFIG ?= ldpc_decoder
@@ -192,11 +220,11 @@ views-update: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib
 # the floorplan with cells by unit, and the routing demand estimated from the placed nets
 picture: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	PICTURE=$(BUILD_DIR)/layout.png DENSITY_PICTURE=$(BUILD_DIR)/routing_density.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	  $(if $(filter fast,$(DERIVATIVE)),VT_PICTURE=$(BUILD_DIR)/layout_vt.png) \
+	  $(if $(filter fast spare,$(DERIVATIVE)),VT_PICTURE=$(BUILD_DIR)/layout_vt.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
-# the whole sign-off: release 1.0, then the ECO on its database, then release 2.0 and its speed grade, release 2.1,
-# each by the command and the project's own checks
+# the whole sign-off: release 1.0, then the ECO on its database, then release 2.0, its speed grade, release 2.1, and
+# release 2.1 with spare cells, release 2.2, each by the command and the project's own checks
 # the sub-makes stand on lines of their own, so that make -n doesn't start a sign-off run
 # SIGNOFF_FLAGS takes --record or --release; the views come first, since sign-off compares the committed ones with them
 SIGNOFF_FLAGS ?=
@@ -209,6 +237,8 @@ signoff:
 	$(MAKE) signoff-layout BUILD_DIR=$(DUAL_LAYOUT) || touch build/signoff.failed
 	$(MAKE) release-2-0-check || touch build/signoff.failed
 	$(MAKE) signoff-layout BUILD_DIR=$(FAST_LAYOUT) || touch build/signoff.failed
+	$(MAKE) release-2-1-check || touch build/signoff.failed
+	$(MAKE) signoff-layout BUILD_DIR=$(SPARE_LAYOUT) || touch build/signoff.failed
 	@test ! -e build/signoff.failed || { echo "sign-off did not pass"; exit 1; }
 
 # release 1.0's stages are shared with release 2.0, and must still give the final DEF of run release_1
@@ -227,11 +257,20 @@ release-2-0-check: $(DUAL_LAYOUT)/14_finish.odb
 	  || { echo "release 2.0's final DEF is not that of run dual_signoff_1"; exit 1; }
 	@echo "release 2.0's final DEF has the content sum of run dual_signoff_1"
 
+# release 2.1's stages are shared with release 2.2, and must still give the final DEF of run fast_signoff_1
+RELEASE_2_1_DEF_SUM := f16d28f98f6d781028377d3f58bd692dcfbd3038ddf53a43b5ab4b7386a82227
+.PHONY: release-2-1-check
+release-2-1-check: $(FAST_LAYOUT)/14_finish.odb
+	@echo "$(RELEASE_2_1_DEF_SUM)  $(FAST_LAYOUT)/final.def" | sha256sum --check --quiet \
+	  || { echo "release 2.1's final DEF is not that of run fast_signoff_1"; exit 1; }
+	@echo "release 2.1's final DEF has the content sum of run fast_signoff_1"
+
 signoff-layout:
 	$(MAKE) $(SIGNOFF_INPUTS) views
 	@rm -f $(BUILD_DIR)/signoff.failed
 	signoff run signoff/$(SIGNOFF_CONFIG).toml -D layout=$(BUILD_DIR) $(SIGNOFF_FLAGS) || touch $(BUILD_DIR)/signoff.failed
-	$(MAKE) congestion scan-flush xprop layout-targets views-check $(if $(filter fast,$(DERIVATIVE)),stage-vt-shares)
+	$(MAKE) congestion scan-flush xprop layout-targets views-check $(if $(filter fast spare,$(DERIVATIVE)),stage-vt-shares) \
+	  $(if $(filter spare,$(DERIVATIVE)),spare-check reset-output-timing)
 	@test ! -e $(BUILD_DIR)/signoff.failed || { echo "sign-off did not pass"; exit 1; }
 
 # a stage reruns only when the content of its inputs changes
@@ -242,7 +281,7 @@ define content_sum
 endef
 
 # the derivatives' netlists have rules of their own below
-ifeq ($(filter dual fast,$(DERIVATIVE)),)
+ifeq ($(filter dual fast spare,$(DERIVATIVE)),)
 $(SYNTH_DIR)/$(TOP).sum: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
 	$(content_sum)
@@ -268,6 +307,9 @@ $(eval $(call stage_rule,3_pins,$(BUILD_DIR)/2_macros.odb))
 $(eval $(call stage_rule,4_grid,$(BUILD_DIR)/3_pins.odb))
 $(eval $(call stage_rule,5_scan_swap,$(BUILD_DIR)/4_grid.odb))
 $(eval $(call stage_rule,6_global_place,$(BUILD_DIR)/5_scan_swap.odb))
+ifeq ($(DERIVATIVE),spare)
+$(eval $(call stage_rule,6_spares,$(BUILD_DIR)/6_global_place.odb))
+endif
 $(eval $(call stage_rule,7_scan_stitch,$(BUILD_DIR)/6_global_place.odb))
 $(eval $(call stage_rule,8_detail_place,$(BUILD_DIR)/7_scan_stitch.odb))
 $(eval $(call stage_rule,9_repair_timing,$(BUILD_DIR)/8_detail_place.odb))
@@ -313,13 +355,13 @@ clean:
 	rm -rf $(BUILD_DIR) $(SYNTH_DIR)
 
 # the test command: model, unit benches, the bench with its mutants, the flow through placement with its checks,
-# equivalence of the placed netlist and the early sign-off of the placed layout, for release 1.x, release 2.0 and
-# release 2.1 side by side
+# equivalence of the placed netlist and the early sign-off of the placed layout, for release 1.x, release 2.0,
+# release 2.1 and release 2.2 side by side, with release 2.2's spare check on its placed layout
 test: ci
 ci: model-test unit-test
-	$(MAKE) -j3 ci-release ci-dual ci-fast
+	$(MAKE) -j4 ci-release ci-dual ci-fast ci-spare
 
-.PHONY: ci-release ci-dual ci-fast flow-check
+.PHONY: ci-release ci-dual ci-fast ci-spare flow-check
 ci-release:
 	$(MAKE) bench-check eco-bench-check
 	$(MAKE) flow-check
@@ -331,6 +373,10 @@ ci-dual:
 ci-fast:
 	$(MAKE) fast-sdc-check fast-bench-check
 	$(MAKE) flow-check DERIVATIVE=fast BUILD_DIR=$(FAST_LAYOUT)
+
+ci-spare:
+	$(MAKE) spare-bench-check
+	$(MAKE) flow-check spare-check DERIVATIVE=spare BUILD_DIR=$(SPARE_LAYOUT) SPARE_CHECK_STAGE=9_repair_timing
 
 flow-check: check-floorplan equiv early
 
@@ -361,10 +407,10 @@ scan-flush: $(SIM_DIR)/cells.v
 xprop: $(SIM_DIR)/cells.v
 	$(call GATE_SIM,reset_xprop_tb,$(SIM_DIR)/reset_xprop.log,$(SIM_DIR)/cells.v $(GATE_MODELS) $(BUILD_DIR)/final.v tests/xprop/reset_xprop_tb.sv)
 
-# the speed grade is held to release 2.0's die and pin places as well
+# the speed grade and its spare-cell layout are held to release 2.0's die and pin places as well
 layout-targets: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	CHECK_DB=$(BUILD_DIR)/final.odb $(PNR) scripts/check_layout_targets.tcl
-ifeq ($(DERIVATIVE),fast)
+ifneq ($(filter fast spare,$(DERIVATIVE)),)
 	python3 scripts/pin_table.py $(BUILD_DIR)/final.def $(PIN_DOCS) --check
 endif
 
@@ -536,6 +582,53 @@ fast-reset-bench: $(FAST_SRC)/applied
 .PHONY: fast-proofs
 fast-proofs: $(FAST_SRC)/applied
 	PROOF_SECONDS=$(PROOF_SECONDS) PROOF_RTL=$(FAST_SRC)/rtl PROOF_OUT=$(FAST_DIR)/formal sh tests/formal/dual_survivors.sh
+
+# release 2.2: release 2.1's synthesis and copy, laid out with spare islands under build/spare
+.PHONY: spare-bench-check spare-check reset-output-timing
+ifeq ($(DERIVATIVE),spare)
+EQUIV_DIR = $(realpath build)/equiv_spare
+equiv: RTL_FILES := $(addprefix $(FAST_SRC)/,$(RTL_FILES))
+equiv: $(FAST_SRC)/applied
+endif
+
+# the islands against the spare rules, on the final layout or, in CI, on the placed one
+# (SPARE_TABLE=FILE.rst writes the island table as well)
+SPARE_CHECK_STAGE ?= $(FINAL_STAGE)
+SPARE_CHECK_DB = $(BUILD_DIR)/$(if $(filter $(FINAL_STAGE),$(SPARE_CHECK_STAGE)),final,$(SPARE_CHECK_STAGE)).odb
+spare-check: $(BUILD_DIR)/$(SPARE_CHECK_STAGE).odb
+	CHECK_DB=$(SPARE_CHECK_DB) $(if $(SPARE_TABLE),SPARE_TABLE=$(abspath $(SPARE_TABLE))) $(PNR) scripts/spare_check.tcl
+
+# each reset's fall through its synchronizer's clear to the outputs that it gates, one session a corner, rerun on
+# every call so that a changed view is never judged by an older result
+reset-output-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib $(if $(VIEWS_SPEF_RULE),$(VIEWS_DIR)/$(TOP).$(corner).spef))
+	@mkdir -p $(VIEWS_DIR)/check
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  out=$(VIEWS_DIR)/check/reset_output.$$corner; rm -f $$out.txt; \
+	  VIEW_CORNER=$$corner CHECK_SDC=$(FUNC_SDC) CHECK_OUT=$$out.txt $(TIMER) scripts/reset_output_timing.tcl \
+	    > $$out.log 2>&1 || status=1; \
+	  if test -s $$out.txt; then cat $$out.txt; else tail -20 $$out.log; status=1; fi; \
+	done; exit $$status
+
+# the metal-only trial, outside CI: two gates of one island joined between its spare flops, only the changed nets
+# routed again, and the copy signed off for its base layers, routing and DRC against release 2.2's final DEF
+METAL_ISLAND ?= spare_core_x09_y03
+.PHONY: metal-trial
+metal-trial:
+	$(MAKE) $(METAL_LAYOUT)/final.gds BUILD_DIR=$(METAL_LAYOUT) DERIVATIVE=spare
+	signoff run signoff/$(TOP)_spare_metal.toml --only frozen,routing,drc --out build/signoff_spare_metal
+
+$(METAL_LAYOUT)/15_metal_change.sum: flow/settings.tcl $(FLOW_SETTINGS) flow/metal_change.tcl $(FUNC_SDC) $(PNR_HOOKS) tools/tools.mk \
+  $(SPARE_LAYOUT)/14_finish.odb FORCE
+	$(content_sum)
+
+$(METAL_LAYOUT)/15_metal_change.odb: $(METAL_LAYOUT)/15_metal_change.sum
+	METAL_START=$(SPARE_LAYOUT)/final.odb METAL_ISLAND=$(METAL_ISLAND) $(PNR) flow/metal_change.tcl \
+	  > $(METAL_LAYOUT)/15_metal_change.log 2>&1 || { tail -20 $(METAL_LAYOUT)/15_metal_change.log; exit 1; }
+
+# release 2.2's bench in CI is release 2.1's bench on the same copy, run under its own configuration
+SPARE_CI_CHECKS ?= lock,design,bench
+spare-bench-check: $(FAST_SRC)/applied
+	signoff run signoff/$(TOP)_spare.toml --only $(SPARE_CI_CHECKS) --out build/signoff_ci_spare
 
 # faults for the sign-off, last so that none of their targets becomes the default
 include tools/faults.mk
