@@ -488,12 +488,14 @@ Resets
 ======
 
 A reset input must be held low for at least 4 cycles of its own clock, with both clocks
-running. sd_ready and dec_valid are 0 from the moment core_rst_n falls, and
-ahb_hreadyout and ahb_hresp from the moment fab_rst_n falls, without waiting for a clock
-edge. After the reset input rises, the domain leaves reset at the second rising edge of
-its clock, and sd_ready or ahb_hreadyout rises at the third. The first beat can transfer,
-and the first AHB address phase can be taken, at the fourth edge. The resets may be
-applied alone or together, in any order.
+running. It must be asserted in step with its own clock, falling after a rising edge by
+the input delay that the constraints give the reset pins. sd_ready and dec_valid are 0
+from the moment core_rst_n falls, and ahb_hreadyout and ahb_hresp from the moment
+fab_rst_n falls, without waiting for a clock edge, so they are 0 at the first rising
+edge at which the domain is in reset. After the reset input rises, the domain leaves
+reset at the second rising edge of its clock, and sd_ready or ahb_hreadyout rises at the
+third. The first beat can transfer, and the first AHB address phase can be taken, at the
+fourth edge. The resets may be applied alone or together, in any order.
 
 .. list-table::
    :header-rows: 1
@@ -530,3 +532,10 @@ in the first cycle in which ahb_hreadyout is 1 returns 0x3. A LIMIT or TABLE wri
 cycle is judged at the end of its wait state, when the synchronizers already show the
 core, and it is accepted if the core is idle. After a core reset, the first beat accepted is beat 0 of a
 codeword.
+
+If a reset is asserted out of step with its clock, at any other point of the cycle, the
+outside can't count on the outcome at the first rising edge after it falls. A beat
+offered on the input stream at that edge may be taken or dropped, a beat on the output
+stream may be seen by the receiver or not, and an AHB address or data phase that ends at
+that edge may or may not take effect. Transfers at earlier edges are not affected. The
+release of a reset needs no such alignment.
