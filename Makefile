@@ -74,7 +74,7 @@ SIGNOFF_CONFIG := ldpc_decoder_spare
 COMMITTED_VIEWS := views/2.2
 PORT_TIMING_DOC := doc/port_timing_2.2.rst
 PIN_DOCS := doc/pins_2.0.csv doc/pin_groups_2.0.rst doc/outline_2.0.rst
-VIEWS_SCRIPT := flow/eco_views.tcl
+VIEWS_SCRIPT := flow/spare_views.tcl
 VIEWS_SPEF_RULE = 1
 FUNC_SDC := constraints/func_fast.sdc
 VT_LIST := LVT RVT SLVT
@@ -221,6 +221,7 @@ views-update: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib
 picture: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	PICTURE=$(BUILD_DIR)/layout.png DENSITY_PICTURE=$(BUILD_DIR)/routing_density.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  $(if $(filter fast spare,$(DERIVATIVE)),VT_PICTURE=$(BUILD_DIR)/layout_vt.png) \
+	  $(if $(filter spare,$(DERIVATIVE)),SPARE_PICTURE=$(BUILD_DIR)/layout_spare.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 # the whole sign-off: release 1.0, then the ECO on its database, then release 2.0, its speed grade, release 2.1, and
@@ -592,7 +593,7 @@ equiv: $(FAST_SRC)/applied
 endif
 
 # the islands against the spare rules, on the final layout or, in CI, on the placed one
-# (SPARE_TABLE=FILE.rst writes the island table as well)
+# (SPARE_TABLE=doc/spares_2.2.rst writes the island table of the integration notes as well)
 SPARE_CHECK_STAGE ?= $(FINAL_STAGE)
 SPARE_CHECK_DB = $(BUILD_DIR)/$(if $(filter $(FINAL_STAGE),$(SPARE_CHECK_STAGE)),final,$(SPARE_CHECK_STAGE)).odb
 spare-check: $(BUILD_DIR)/$(SPARE_CHECK_STAGE).odb

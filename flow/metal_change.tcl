@@ -19,18 +19,31 @@ proc spare {name} {
   return $inst
 }
 
-proc wire_layers {net} {
-  set layers {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $layers
+# the layers of each named net's wires in a DEF
+proc wire_layers {def names} {
+  set layers [dict create]
+  foreach name $names {
+    dict set layers $name {}
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia]} {
-      lappend layers [[$shape getTechLayer] getName]
+  set channel [open $def]
+  set current ""
+  set in_nets 0
+  while {[gets $channel line] >= 0} {
+    set words [split [string trim $line]]
+    if {[lindex $words 0] eq "NETS"} {
+      set in_nets 1
+    } elseif {[lindex $words 0] eq "END" && [lindex $words 1] eq "NETS"} {
+      break
+    } elseif {$in_nets && [lindex $words 0] eq "-"} {
+      set current [expr {[dict exists $layers [lindex $words 1]] ? [lindex $words 1] : ""}]
+    }
+    if {$current eq ""} continue
+    foreach {keyword layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+      dict set layers $current [lsort -unique [concat [dict get $layers $current] $layer]]
     }
   }
-  lsort -unique $layers
+  close $channel
+  return $layers
 }
 
 # the change
@@ -54,6 +67,14 @@ foreach net $touched {
 
 global_route -start_incremental
 
+# the database refuses to reconnect dont_touch cells and nets, so the marks are lifted for the change and set again,
+# since the gates taken stay out of any later repair as the spares were
+set marked [list $first $second $tie_net $source_net]
+foreach object $marked {
+  dict set marks $object [$object isDoNotTouch]
+  $object setDoNotTouch 0
+}
+
 set middle_net [odb::dbNet_create $block ${island}_change_a]
 set end_net [odb::dbNet_create $block ${island}_change_b]
 [$first findITerm A] disconnect
@@ -65,11 +86,14 @@ set end_net [odb::dbNet_create $block ${island}_change_b]
 [$target findITerm D] disconnect
 [$target findITerm D] connect $end_net
 lappend touched $middle_net $end_net
+foreach object $marked {
+  $object setDoNotTouch [dict get $marks $object]
+}
 
 # only the nets whose pins changed lose their wires and are routed again
-set layers_before [dict create]
+set names [lmap net $touched { $net getName }]
+set layers_before [wire_layers [file rootname $::env(METAL_START)].def $names]
 foreach net $touched {
-  dict set layers_before [$net getName] [wire_layers $net]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -88,9 +112,10 @@ write_verilog $build/final.v
 # change report
 set lines [list [format "island %s, %d nets rerouted, 0 router violations, %d s" $island [llength $touched] \
   [expr {[clock seconds] - $started}]]]
-foreach net $touched {
-  lappend lines [format "%s: layers before {%s}, after {%s}" [$net getName] [dict get $layers_before [$net getName]] \
-    [wire_layers $net]]
+set layers_after [wire_layers $build/final.def $names]
+foreach name $names {
+  lappend lines [format "%s: layers before {%s}, after {%s}" $name [dict get $layers_before $name] \
+    [dict get $layers_after $name]]
 }
 set file [open $build/metal_change.rpt w]
 puts $file [join $lines "\n"]

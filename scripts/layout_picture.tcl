@@ -139,6 +139,20 @@ proc draw_pictures {} {
     save_image -area $::die_box -width $::width $::env(VT_PICTURE)
   }
 
+  # the spare islands over the floorplan: core islands yellow, fabric islands red, the other cells left dark
+  if {[info exists ::env(SPARE_PICTURE)]} {
+    gui::clear_highlights -1
+    set counts [dict create core 0 fab 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp {^spare_(core|fab)_} [$inst getName] -> domain]} {
+        gui::highlight_inst [$inst getName] [expr {$domain eq "core" ? 1 : 4}]
+        dict incr counts $domain
+      }
+    }
+    puts "picture: [dict get $counts core] core spare cells yellow, [dict get $counts fab] fabric spare cells red"
+    save_image -area $::die_box -width $::width $::env(SPARE_PICTURE)
+  }
+
   # estimated routing demand from the placed nets
   if {[info exists ::env(DENSITY_PICTURE)]} {
     gui::clear_highlights -1

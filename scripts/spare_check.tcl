@@ -454,6 +454,7 @@ if {[info exists ::env(SPARE_TABLE)] && $::env(SPARE_TABLE) ne ""} {
     }
     set rule [join [lmap width $widths { string repeat = $width }] "  "]
     set line_format [join [lmap width $widths { string cat %- $width s }] "  "]
+    puts $file ".. generated from the final layout by make spare-check with SPARE_TABLE set (scripts/spare_check.tcl)\n"
     puts $file $rule
     puts $file [string trimright [format $line_format {*}$header]]
     puts $file $rule
