@@ -66,3 +66,21 @@ ldpc_decoder_fast,setup_slack_ns,0.021927
 ldpc_decoder_fast,synth_cells,74983
 ldpc_decoder_fast,timed_endpoints,84970
 ldpc_decoder_fast,wire_length_um,410872
+ldpc_decoder_spare,bench_column_units,2
+ldpc_decoder_spare,bench_iteration_cycles,1152
+ldpc_decoder_spare,cell_area_um2,13444.6
+ldpc_decoder_spare,column_units,2
+ldpc_decoder_spare,core_area_um2,33987.1
+ldpc_decoder_spare,die_area_um2,34799.5
+ldpc_decoder_spare,excepted_endpoints,304
+ldpc_decoder_spare,exceptions,17
+ldpc_decoder_spare,hold_slack_ns,0.004417
+ldpc_decoder_spare,iteration_cycles,1152
+ldpc_decoder_spare,iteration_ns,959.616
+ldpc_decoder_spare,max_delays_ns,13.333
+ldpc_decoder_spare,period_ns,0.833
+ldpc_decoder_spare,power_mw,119.472
+ldpc_decoder_spare,setup_slack_ns,0.013713
+ldpc_decoder_spare,synth_cells,74983
+ldpc_decoder_spare,timed_endpoints,85170
+ldpc_decoder_spare,wire_length_um,412285
