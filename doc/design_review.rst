@@ -12,7 +12,8 @@ unit). Rows E1 to E5 and C1 to C6 are the faults found in the two reviews of the
 ECO of release 1.1 (section Counter ECO). Rows D1 to D8 are the findings of the two
 reviews of the two-unit derivative, release 2.0 (section Two-unit derivative), and rows
 F1 to F18 those of the two reviews of its speed grade, release 2.1 (section Speed
-grade at 833 ps). Every fix is part of the
+grade at 833 ps), and rows P1 to P8 those of the two reviews of release 2.2 with spare
+cells (section Spare cells). Every fix is part of the
 ldpc_decoder specification or the ldpc_decoder interface. Bench runs are named by their
 test (test=NAME).
 
@@ -710,3 +711,106 @@ workload's clock.
        bench stays as released.
      - test=reset_sweep, whose check still fails on a copy whose done request comes four
        core cycles late (run fast_bench)
+
+Spare cells
+===========
+
+Release 2.2 is release 2.1 laid out again with islands of unused cells for metal-only
+changes, with its reset-to-output paths timed. Its plan was reviewed before the work
+began and gave rows P1 to P3. A second review, of the plan, the specification and the
+first spare step against release 2.1's layout, gave rows P4 to P8. It found no fault in
+equivalence with spare flops whose outputs reach only the next scan input, the reset X
+check and scan flush, the chain lengths (at most 525 of 800 flops), the tie nets'
+electrical limits, LVS and antenna checks with open spare outputs, power annotation, the
+added clock sinks, the congestion headroom or the metal-only procedure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A reset that falls 100 ps before an edge is taken by the loader at that edge, while
+       sd_ready falls only about 60 ps before it, too late for the outside, which sends a
+       beat that is dropped. A path bound alone passes this case.
+     - serious
+     - The outside asserts each reset in step with its clock, at the constraints' input
+       delay, and the interface leaves the outcome of an out-of-step assertion open. The
+       paths through the synchronizers' clear arcs are timed against 378 ps and
+       1,220 ps at SS and FF (row F15 of release 2.1 is closed in release 2.2).
+     - ``make reset-output-timing``, seen to fail on the fault loaded_reset_net and on
+       the first layout with spares (run spare_trial)
+   * - P2
+     - A straight-line distance understates the routed length, and a grid column misses
+       the channel pair's gap in about one case of three, leaving registers about 40 um
+       from an island.
+     - minor
+     - Distances are routed (x plus y) length, every macro channel holds islands, and
+       the spare check fails above 35 um.
+     - ``make spare-check``, seen to fail on the fault spare_gate_driving and on release
+       2.1's layout
+   * - P3
+     - The 25 um grid gives the fabric domain about four spare flops.
+     - minor
+     - The fabric register region takes islands at half the pitch, and the check fails
+       below eight fabric flops.
+     - ``make spare-check``
+   * - P4
+     - The reset paths were put at 403 ps for dec_valid on release 2.1 by hand, and the
+       constraints' one-cycle bound on the reset inputs (833 ps less the output delay)
+       would pass them. The reset input delay counts from the ideal edge while the other
+       ports count from the mean clock arrival, and with the hold false path from the
+       reset pins nothing checks that a reset cannot reach the logic at the edge that
+       launched it.
+     - serious
+     - The project's check holds input delay plus path to 378 ps, which is right for
+       both references because the outside launches the reset and captures the outputs
+       with the same balanced clock, so the insertion delay is common to both ends. The
+       timer measured 332.5 ps on release 2.1. On the first release 2.2 layout dec_valid
+       read 380.8 ps, so layout now times these paths with the clear arcs followed and
+       bounds 15 ps under the project's, and release 2.2 reads 270.1 ps. The early side
+       is not checked by a tool: the shortest reset path to a register input is about
+       187 ps at FF (estimate), against about 22 ps of clock arrival spread, so the
+       logic takes a reset one edge after its launch.
+     - ``make reset-output-timing`` (runs reset_output, spare_trial). The early side
+       is stated here as reasoning only.
+   * - P5
+     - With the fabric region's islands all on fab_clk, 639 core registers of the
+       decision store inside it would lie over 35 um from a core island for most grid
+       origins, and an island in the middle of the 84 um channel pair's gap leaves its
+       ends 43 um away.
+     - minor
+     - The grid's own islands stay on core_clk inside the fabric region and the
+       half-pitch places between them take fab_clk, a channel holds one island for
+       each 25 um of its length, and the spare step adds islands beside the register
+       furthest from its domain's islands until every register is within 30 um.
+     - ``make spare-check``: 30.4 um core, 26.4 um fabric (run spare_signoff_1)
+   * - P6
+     - CI stopped at global placement, before the spare step, and a first draft took the
+       0.3 um gaps between bank pairs for channels.
+     - minor
+     - CI builds release 2.2 through placement with the spare step and runs the spare
+       check, and a channel must be wider than two halos and an island.
+     - CI's release 2.2 lane
+   * - P7
+     - The flow's tie repair gives each load its own tie unless the tie or its net is
+       dont_touch, which would replace each island's ties by about 28 cells.
+     - minor
+     - The ties and tie nets of the islands are dont_touch as well as the gates. The
+       detailed placement stage reports the 50 spare ties as held.
+     - ``make spare-check`` (gate inputs on tie nets), and the log of the detailed
+       placement stage
+   * - P8
+     - The LVT spare flop's clock-to-output at FF is about 8 ps shorter than the RVT
+       register's, against +3.5 ps of hold at FF in release 2.1.
+     - minor
+     - Not changed, since a metal-only change can't change a cell's flavour and LVT
+       serves setup. The spare flops' own scan paths are repaired by the flow, and the
+       metal-only procedure times a change at FF before it is released.
+     - Sign-off's hold at FF on release 2.2, and the metal-only procedure of the
+       integration notes
+
