@@ -6,7 +6,8 @@ ldpc_decoder is delivered as a flat ASAP7 hard macro with ten SRAM macros inside
 controller places four instances, and each one is a self-contained block with its own
 core and fabric clocks and resets. Releases 1.0 and 1.1 have one column unit, so an
 iteration takes 2,304 core cycles. Release 2.0 has two, and an iteration takes 1,152
-cycles. The function and ports are specified in the ldpc_decoder specification and the
+cycles. Release 2.1 is release 2.0 at 1.2 GHz, and release 2.2 is release 2.1 with spare
+cells for metal-only changes. The function and ports are specified in the ldpc_decoder specification and the
 ldpc_decoder interface.
 
 The layout figures below come from the released layout and name the run that measured
@@ -76,6 +77,74 @@ The port timing of release 2.0, in the form of section Port budgets (``make
 timing-table BUILD_DIR=build/dual/layout``):
 
 .. include:: port_timing_2.0.rst
+
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with islands of spare cells for metal-only changes
+(specification, section Release 2.2). Its function, outline, pins, pin layers and
+shapes, port budgets, register map, modes and scan ports are release 2.1's, so it is a
+drop-in replacement for release 2.1, under the same cell name.
+
+- The views are committed in ``views/2.2/`` and built by ``make views
+  BUILD_DIR=build/spare/layout`` into ``build/spare/layout/views/``. The SPEF is
+  sign-off's extraction. The LEF's outline and pins are release 2.1's.
+- The clock tree is new. The arrivals at the reference registers below are 5.3 ps
+  earlier (early) and 0.7 ps earlier (late) than release 2.1's at SS, and 2.9 to 3.2 ps
+  later at FF (run spare_signoff_1). A top closed against release 2.1 must be timed
+  again with release 2.2's views, with its hold on the port paths checked at FF.
+- The worst port slack is the ``sd_`` inputs' setup at SS, +13.7 ps against release
+  2.1's +21.9 ps, and their hold at FF, +10.9 ps against +17.9 ps.
+- The block draws about 119 mW at the workload's activity (estimate), and its static drop
+  is 1.00% on VDD (run spare_signoff_1). No cell is SLVT.
+- The resets must be asserted in step with their clocks (section Resets).
+
+The port timing of release 2.2 (``make timing-table BUILD_DIR=build/spare/layout``):
+
+.. include:: port_timing_2.2.rst
+
+Spare cells
+-----------
+
+Release 2.2 holds 50 islands of 14 cells each: two scan flops (SDFHx1), ten gates (two
+INVx1, AO32x1, OA332x1, AND2x2, OR2x2, NOR2x1, NAND2x1, XOR2x2, BUFx2) and a TIELOx1 and
+a TIEHIx1, all LVT. Every gate input and flop data input is on the island's TIELO net,
+the gate outputs and the TIEHI output are open, and the flops are on their domain's
+clock tree and scan chains with their data tied. 46 islands are on ``core_clk`` and 4 on
+``fab_clk``, in the fabric register block's region, which gives 92 core and 8 fabric
+spare flops. Every register lies within 30.4 um of routed length of an island of its own
+domain (run spare_signoff_1). An island is named by its place on a lattice of 12.12 x
+12.98 um from the core's lower left corner, and its cells by role, for example
+``spare_core_x09_y03_nand2`` or ``spare_fab_x10_y10_flop0``. The table gives each island's
+place (the centre of its cells' bounding box) and its cells.
+
+.. include:: spares_2.2.rst
+
+Metal-only changes
+------------------
+
+A bug found in release 2.2 after its masks are made is fixed by a change in metal alone,
+which is a release of its own. The change:
+
+1. Takes the spare cells of the island nearest the logic that it changes, of the domain
+   of the registers that it touches. A gate taken from 25 um away costs about 60 ps at
+   SS out and back, so a change on a path with less slack uses the island beside it.
+2. Reads the released final database and edits it by script: it cuts a spare input from
+   its tie net, joins it to the change's nets and removes the dont_touch mark of the
+   cells and nets it edits for the edit alone. Every cell keeps its place, and no cell
+   is added, removed or resized.
+3. Routes only the nets whose pins changed, by the incremental global route and the
+   detailed route, on M1 to M7, and writes the GDS.
+4. Is timed at SS and FF with sign-off's extraction. A spare flop taken into use is LVT,
+   whose clock-to-output at FF is about 8 ps shorter than the RVT registers', so its
+   hold at FF is checked in particular.
+5. Is signed off by a configuration of its own with a [frozen] table that keeps the base
+   layers, the pins and the outline from the released final DEF, and holds the M8 and
+   M9 straps, beside the full sign-off of the changed layout.
+
+``make metal-trial`` runs steps 2, 3 and 5 on a copy of release 2.2's final database: it
+joins two inverters of island ``spare_core_x09_y03`` between its second flop's output and
+its first flop's data input, which touches no function (run metal_trial).
 
 Release 2.1
 ===========
@@ -282,6 +351,31 @@ and all 72 TABLE entries and then sets CTRL.ENABLE.
 The constraints bound each reset input to one cycle of its clock on the wire, counted
 without clock latency and with no hold check, since the synchronizer releases it. The top
 must meet that bound, which the Liberty models cannot express.
+
+Each reset must be asserted in step with its own clock: core_rst_n falls after a rising
+edge of core_clk, and fab_rst_n after a rising edge of fab_clk, by the input delay that
+the constraints give the reset pins (0 ps), so that a register of the top launches it.
+Release is unchanged and may come at any point of the cycle, because the synchronizer
+releases the domain. A reset asserted in this way reaches the four gated outputs before
+the next rising edge, and the top sees them at 0 at the first edge at which the domain is
+in reset. In release 2.2 the path from the reset pin to those outputs is held to the
+period less the output delay and the setup uncertainty, 378 ps for sd_ready and
+dec_valid and 1,220 ps for ahb_hreadyout and ahb_hresp, at SS and FF (``make
+reset-output-timing``). Clock latency is not counted, because the top launches the reset
+and captures the outputs with the same clock. A reset asserted out of step leaves the
+transfer at the next edge open, as the ldpc_decoder interface, section Resets, states.
+
+==============  ==========  ============  ============  ==========
+Output          Reset       SS (ps)       FF (ps)       Bound (ps)
+==============  ==========  ============  ============  ==========
+sd_ready        core_rst_n  263.3         144.8         378
+dec_valid       core_rst_n  270.1         145.8         378
+ahb_hreadyout   fab_rst_n   399.9         193.3         1,220
+ahb_hresp       fab_rst_n   534.1         265.4         1,220
+==============  ==========  ============  ============  ==========
+
+The figures are release 2.2's (run reset_output), with an input delay of 0 ps. Release
+2.1 reads 308.1 and 332.5 ps at SS on sd_ready and dec_valid, within the same bounds.
 
 Scan
 ====

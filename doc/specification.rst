@@ -1618,3 +1618,162 @@ congestion, network region       0.77%, no overflow          fast_signoff_1
 
 The SRAM paths rest on typical-only timing views, and power and IR drop on the macro
 power estimates, scaled to 1.2 GHz (1.70 mW a 64x64 macro, 3.40 mW a 256x128 macro).
+
+Release 2.2: spare cells
+========================
+
+Release 2.2 is release 2.1 laid out again with islands of unused cells, so that a bug
+found after the masks are made can be fixed in metal alone. Its function is release
+2.1's cycle for cycle at every port, with release 2.1's outline, pins, clocks, port
+budgets and limits, at a core clock of 833 ps. It takes release 2.1's place in a chip.
+Releases 1.0, 1.1, 2.0 and 2.1 stay as released and build from the same checkout.
+
+Sources and constraints
+-----------------------
+
+The RTL, the bench with ``fast/tb.patch``, the constraints ``constraints/func_fast.sdc``
+and ``constraints/shift.sdc`` and the design file ``fast/design.json`` are release 2.1's,
+and the layout starts from release 2.1's synthesis. The spare cells are a layout
+addition and appear in no RTL. The sign-off configuration is
+``signoff/ldpc_decoder_spare.toml``, with the locked limits of level
+``ldpc_decoder_spare``, which are release 2.1's. The layout runs release 2.1's stages
+with ``flow/spare_settings.tcl`` and one more stage, ``flow/spares.tcl``, between global
+placement and the scan stitch.
+
+Island mix
+----------
+
+An island holds two scan flops of the block's own register kind (SDFHx1), ten gates and
+two tie cells, all LVT, since a metal-only change can't change a cell's flavour. The
+gates are the most used kind of each class that a small change needs, counted over
+release 2.1's synthesized netlist (54,206 gates) by ``scripts/spare_mix.py``, which also
+checks the mix of the settings. The inverter class, the largest, gets two cells.
+
+==========  ===================  =====================  =================
+Cells       Kind                 Uses in the netlist    Class share
+==========  ===================  =====================  =================
+2           INVx1                21,487                 40.8%
+1           AO32x1               9,473                  27.3% (AND-OR)
+1           OA332x1              3,088                  11.7% (OR-AND)
+1           AND2x2               1,879                  3.5%
+1           OR2x2                1,434                  2.7%
+1           NOR2x1               834                    1.5%
+1           NAND2x1              656                    1.2%
+1           XOR2x2               360                    0.7%
+1           BUFx2                66                     0.2%
+2           SDFHx1 (scan flop)   20,518 (as DFFHQNx1)
+1 + 1       TIELOx1, TIEHIx1
+==========  ===================  =====================  =================
+
+Every gate input and each flop's data input is tied low by the island's TIELO. The gate
+outputs and the TIEHI output are left open. The gates, the ties and the tie net are
+dont_touch, so that no repair sizes, moves to another net or removes them, and the
+flow's tie repair keeps each island's own ties. The flops take their domain's ungated
+clock, the clock port's net before the tree is built, so the tree balances them, and
+the scan enable. They are not dont_touch, because the tree builder stops on a dont_touch
+sink. The scan stitch takes them into the chains of their domain by place, as any other
+flop, so the chain count stays 38 core and 2 fabric chains.
+
+Island places
+-------------
+
+Islands stand on a grid over the core of 218.16 x 155.79 um, 9 x 6 squares of 24.24 x
+25.96 um, at the squares' centres. An island needs two rows of 6 um, and a place is
+taken only where rows hold it and no blockage touches it, so places on the macros, their
+halos, the pin strips beside them and the rows kept free below the channel pair are
+skipped. Further islands are added in this order:
+
+- Fabric region: the box from the 10th to the 90th percentile of the fabric registers'
+  places (104.1 to 130.7 um by 115.9 to 147.9 um). The half-pitch places inside it that
+  are not the grid's own take ``fab_clk``. The grid's own places there stay on
+  ``core_clk``, because 639 registers of the decision store share the region.
+- Macro channels: the gap between two facing macros wider than two halos and an island,
+  which is the channel pair's gap and the inner gap of each bank pair. A channel that the
+  grid left empty gets one island at its centre line for each 25 um of its length.
+- Unit regions: every unit with at least 50 registers must hold an island of its domain
+  in the box from the 10th to the 90th percentile of its registers' places. A unit
+  without one gets an island at the free place nearest the box's centre.
+- Reach: an island is added at the free place nearest the register furthest from its
+  domain's islands, until every register is within 30 um of routed (x plus y) length, on
+  the global placement.
+
+An island is named ``spare_<domain>_x<I>_y<J>`` by its place on the half-pitch lattice
+(12.12 x 12.98 um) from the core's lower left corner, so a grid island has odd indices,
+and its cells by role (``_inv0``, ``_ao32``, ``_flop1``, ``_tielo`` and so on). A change
+script finds the nearest island by its name.
+
+=====================================  ===============  ==============
+Islands                                Count            Run
+=====================================  ===============  ==============
+grid (30 of 54 places free)            30               spare_signoff_1
+fabric region, on fab_clk              4                spare_signoff_1
+macro channels (3, 1, 1, 1, 1)         7                spare_signoff_1
+unit regions (crossbar, sequencer)     2                spare_signoff_1
+reach                                  7                spare_signoff_1
+all                                    50               spare_signoff_1
+=====================================  ===============  ==============
+
+The 50 islands hold 700 cells, 500 gates, 92 core and 8 fabric flops, in 88.2 um2. The
+islands' places, domains and cells are listed in the integration notes, section Spare
+cells.
+
+The spare check (``make spare-check``) reads the layout alone. It fails where a spare gate
+drives a net, a spare gate input or flop data input is not on a tie net, a spare gate is
+not dont_touch, a spare flop's clock does not come from its domain's clock port through
+buffers and inverters alone, a spare flop is off its domain's chains, a unit region or
+macro channel has no island, a fabric island lies outside the fabric region, the fabric
+flops number fewer than eight, or a register lies more than 35 um of routed length from
+its domain's nearest island.
+
+Reset to output
+---------------
+
+The outside must assert each reset in step with its domain's clock, at the input delay
+that the constraints give the reset pins (0 ps), and the ldpc_decoder interface, section
+Resets, leaves the outcome of an out-of-step assertion open. With that rule the reset's
+path through the synchronizer's clear arc to the four gated outputs must fit within the
+period less the output delay and the setup uncertainty: 378 ps for sd_ready and
+dec_valid and 1,220 ps for ahb_hreadyout and ahb_hresp, at SS and FF. The insertion
+delay is not counted, since the outside launches the reset and captures the outputs with
+the same clock. ``make reset-output-timing`` holds the final layout to these bounds with
+sign-off's extraction. Layout times the same paths, with the clear arcs followed and
+bounds 15 ps tighter, because the constraints bound the reset inputs by the period
+alone.
+
+Metal-only changes
+------------------
+
+A change on the released layout takes spare cells of the island nearest its logic and
+joins them by new wires and vias on M1 to M7, so every cell keeps its place and the base
+layers, the pins, the outline and the power straps are those of the release. The
+procedure is given in the integration notes, section Metal-only changes, and was tried
+on a copy of the final layout (run metal_trial).
+
+Figures
+-------
+
+===============================  ==========================  ===============
+Figure                           Value                       Run
+===============================  ==========================  ===============
+iteration_cycles, iteration      1,152, 959.6 ns             spare_signoff_1
+setup, func SS / TT / FF         +13.7 / +122.9 / +182.0 ps  spare_signoff_1
+setup, shift SS                  +6.66 ns                    spare_signoff_1
+hold, FF / TT / SS               +4.4 / +12.9 / +23.5 ps     spare_signoff_1
+port register skew, core_clk SS  6.1 ps                      spare_signoff_1
+insertion delay, core_clk, SS    225 ps                      spare_signoff_1
+reset to output, SS              270.1 ps (dec_valid)        reset_output
+islands, spare cells, area       50, 700, 88.2 um2           spare_signoff_1
+largest distance to an island    30.4 um core, 26.4 um fab   spare_signoff_1
+SLVT cells                       0 of 84,198                 spare_signoff_1
+power (estimate)                 119.5 mW                    spare_signoff_1
+static IR drop, VDD (estimate)   1.00%                       spare_signoff_1
+cell area, utilization           13,445 um2, 53.3%           spare_signoff_1
+congestion, network region       0.75%, no overflow          spare_signoff_1
+===============================  ==========================  ===============
+
+The worst setup path is the ``sd_valid`` input into the loader's beat registers, as in
+release 2.1, and the worst hold path at FF is the scan input of chain 1 into the loader.
+The spare cells take 0.66% of the cell area, and utilization rises from 52.9% to 53.3%,
+of which the spares' own area is 0.26 points and the rest repair on the new placement.
+The SRAM paths, power and IR drop are estimates, as in release 2.1.
+
