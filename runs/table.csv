@@ -57,3 +57,8 @@ fast_signoff_1,full sign-off,21.9,0.0,,3.5,0,0,13311,52.9,0.0,fast_signoff_1.rst
 fast_drc_draws,drc draws,,,,,,0,,,0.0,fast_drc_draws.rst
 release_2_1,release sign-off,21.9,0.0,,3.5,0,0,13311,52.9,0.0,release_2_1.rst
 drc_draws_40,drc draws,,,,,,0,,,0.0,drc_draws_40.rst
+spare_trial_1,global route,9.2,0.0,,6.5,0,,,,0.0,spare_trial.rst
+spare_trial_1,signoff timing,6.0,0.0,,2.5,0,0,13454,,0.0,spare_trial.rst
+spare_trial_2,global route,9.1,0.0,,6.3,0,,,,0.0,spare_trial.rst
+reset_output,reset to output,,,,,,,,,,reset_output.rst
+spare_signoff_1,full sign-off,13.7,0.0,,4.4,0,0,13445,53.3,0.0,spare_signoff_1.rst
