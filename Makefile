@@ -612,11 +612,17 @@ reset-output-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corn
 
 # the metal-only trial, outside CI: two gates of one island joined between its spare flops, only the changed nets
 # routed again, and the copy signed off for its base layers, routing and DRC against release 2.2's final DEF
+# the default DRC draw does not take the window that this change touches, so a draw with a seed that does runs as
+# well, and the window count fails unless the draws took every window whose shapes changed
 METAL_ISLAND ?= spare_core_x09_y03
+METAL_DRC_SEED ?= 6
 .PHONY: metal-trial
 metal-trial:
 	$(MAKE) $(METAL_LAYOUT)/final.gds BUILD_DIR=$(METAL_LAYOUT) DERIVATIVE=spare
 	signoff run signoff/$(TOP)_spare_metal.toml --only frozen,routing,drc --out build/signoff_spare_metal
+	signoff run signoff/$(TOP)_spare_metal.toml --only drc --seed $(METAL_DRC_SEED) --out build/signoff_spare_metal_seed
+	$(PYTHON_EXE) scripts/drc_windows.py --layout $(METAL_LAYOUT)/final.gds --before $(SPARE_LAYOUT)/final.gds --list \
+	  --all-drawn build/signoff_spare_metal build/signoff_spare_metal_seed
 
 $(METAL_LAYOUT)/15_metal_change.sum: flow/settings.tcl $(FLOW_SETTINGS) flow/metal_change.tcl $(FUNC_SDC) $(PNR_HOOKS) tools/tools.mk \
   $(SPARE_LAYOUT)/14_finish.odb FORCE

@@ -250,6 +250,8 @@ def main():
     parser.add_argument("--region", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"))
     parser.add_argument("--list", action="store_true", help="print the windows of interest that no run drew")
     parser.add_argument("--drawn", action="store_true", help="print the windows that each run drew")
+    parser.add_argument("--all-drawn", action="store_true",
+                        help="fail unless the runs drew every window of interest")
     parser.add_argument("--growth", action="store_true",
                         help="print after each run how many windows it added and how many the runs so far drew")
     parser.add_argument("--cells", metavar="DEF",
@@ -320,6 +322,11 @@ def main():
                 print(f"not drawn ({name}): {len(left)} windows, {len(meets & set(left))} meet a macro "
                       f"({len(inside & set(left))} inside one), {len(held)} cells, "
                       f"at most {max(len(cells[key]) for key in left)} in one")
+
+    if args.all_drawn:
+        left = sum(len(windows - every) for windows in interest.values())
+        if not interest or left:
+            sys.exit(f"FAIL {left} windows of interest not drawn" if interest else "FAIL no windows of interest")
 
 
 if __name__ == "__main__":
