@@ -275,10 +275,10 @@ signoff-layout:
 	@test ! -e $(BUILD_DIR)/signoff.failed || { echo "sign-off did not pass"; exit 1; }
 
 # a stage reruns only when the content of its inputs changes
+# the new sum takes the shell's process number, since CI's lanes may sum the same shared inputs at once
 define content_sum
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # the derivatives' netlists have rules of their own below
@@ -359,7 +359,9 @@ clean:
 # equivalence of the placed netlist and the early sign-off of the placed layout, for release 1.x, release 2.0,
 # release 2.1 and release 2.2 side by side, with release 2.2's spare check on its placed layout
 test: ci
+# release 2.1's copy and synthesis serve the lanes of releases 2.1 and 2.2, so they are built before the lanes start
 ci: model-test unit-test
+	$(MAKE) $(FAST_NETLIST)
 	$(MAKE) -j4 ci-release ci-dual ci-fast ci-spare
 
 .PHONY: ci-release ci-dual ci-fast ci-spare flow-check
