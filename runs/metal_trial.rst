@@ -47,9 +47,9 @@ items passed, 838 s``), and the window count with both draws holds every changed
 ``make metal-trial`` now runs that second draw (``METAL_DRC_SEED``) and the count with
 ``--all-drawn``, which fails unless the draws took every changed window. Given the
 default draw alone, the count failed with ``FAIL 1 windows of interest not drawn``. The
-draws here were run by hand with the same commands, into ``build/signoff_spare_metal``
-and ``build/signoff_spare_metal_seed6``; the make target itself has not been run end to
-end.
+make target was then run end to end on the same copy (39 min on three cores, the
+layout stage already built) and passed: frozen, routing and DRC on the default draw, DRC
+on seed 6, and the count with 1 of 1 changed window drawn.
 
 Not run on the copy: timing, the bench and the rest of sign-off, since the change
 touches only spare cells. A real change must be signed off in full and timed at FF in
