@@ -2,6 +2,87 @@
 ldpc_decoder release notes
 ===========================
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 laid out again with 50 islands of spare cells, so that a bug
+found after its masks are made can be fixed in metal alone. Its function, outline, pins,
+port budgets and limits are release 2.1's, at a core clock of 833 ps, and it replaces
+release 2.1 in a chip. Its reset-to-output paths are timed (integration notes, section
+Release 2.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Configuration
+     - Release 2.1's sources, synthesis and constraints, laid out with a spare step after
+       global placement. 1,152 core cycles an iteration, 959.6 ns
+   * - Spare cells
+     - 50 islands of two scan flops, ten gates and two ties, 700 cells in 88.2 um2, with
+       92 core and 8 fabric spare flops, every register within 30.4 um of an island of
+       its domain (run spare_signoff_1)
+   * - Outline and pins
+     - Release 2.0's die, core, floorplan and pin shapes, as in release 2.1. The LEF's
+       outline and pins equal release 2.1's
+   * - Release commit
+     - Not yet made. ``make signoff SIGNOFF_FLAGS=--release`` has not been run on
+       release 2.2, so its release-only faults have been planted by hand only
+   * - Sign-off
+     - SIGNOFF PASS of ``signoff/ldpc_decoder_spare.toml`` in run spare_signoff_1, with
+       the project's own checks passing on its layout
+   * - Committed views
+     - ``views/2.2/ldpc_decoder.lef``, ``views/2.2/ldpc_decoder.slow.lib`` and
+       ``views/2.2/ldpc_decoder.fast.lib``, checked by its sign-off
+   * - Built views
+     - ``make views BUILD_DIR=build/spare/layout``, into ``build/spare/layout/views/``
+   * - Sources that sign it off
+     - Release 2.1's, with ``flow/spare_settings.tcl``, ``flow/spares.tcl`` and
+       ``flow/spare_views.tcl``
+
+The worst setup paths of the final layout at SS, by the units they start and end in
+(``scripts/path_groups.py`` on sign-off's extraction, in a session that reads the port
+delays a few ps tighter than sign-off, whose worst is the ``sd_valid`` path at
++13.7 ps):
+
+==============  ==============  =======  ======  ============  =================================
+Start           End             Slack    Stages  Vt            Worst path
+==============  ==============  =======  ======  ============  =================================
+``sd_valid``    u_loader        +15.9    12      LVT 10 RVT 2  into ``beat_data[45]``
+g_unit[0]       g_unit[0]       +33.0    15      LVT 7 RVT 8   ``u4_deviation0[5]`` into
+                                                               ``result[0][71]``
+g_unit[1]       g_unit[1]       +34.4    18      LVT 15 RVT 3  ``u1_h0[2]`` into ``u2_app[73]``
+g_bank[2]       g_bank[2]       +59.6    14      LVT 7 RVT 7   ``wb_data[43]`` into
+                                                               ``wb_data[53]``
+g_bank[1]       g_bank[1]       +64.4    14      LVT 9 RVT 5   ``wb_data[9]`` into
+                                                               ``wb_data[42]``
+g_bank[3]       g_bank[3]       +77.7    14      LVT 6 RVT 8   ``wb_data[41]`` into
+                                                               ``wb_data[43]``
+``dec_ready``   u_sequencer     +88.8    6       LVT 6         into ``statuses_held[1]``
+==============  ==============  =======  ======  ============  =================================
+
+Slacks are in ps. No path through a spare cell is among them, since no spare gate drives
+a net. The reset-to-output paths read 270.1 ps on dec_valid and 263.3 ps on sd_ready at
+SS, against 378 ps (run reset_output).
+
+Known limits of release 2.2, beside those of release 2.1:
+
+- The setup margin at SS is 13.7 ps, on the ``sd_valid`` input, against 21.9 ps in
+  release 2.1. Worst hold at FF is +4.4 ps, on a scan input.
+- The clock tree is new, and its arrivals at SS are up to 5.3 ps earlier than release
+  2.1's.
+- A spare gate taken from 25 um away costs about 60 ps at SS, so a change on a path with
+  less slack must use the island beside it. The spare flops are LVT and hold at FF must be
+  checked when one is taken into use.
+- The metal-only procedure was tried on a copy with two inverters between two spare
+  flops (run metal_trial), not on a real change.
+- The early side of the reset paths is not checked by a tool (design review, row P4).
+- Sign-off's DRC ran on 41 draws, 322 of the die's 368 windows, with no violation (run
+  spare_drc_draws). The other 46 were not drawn and not checked: 29 meet a macro, 16
+  hold fill with at most 14 other cells, and window 9,15 on the north edge holds 93.
+
 Release 2.1
 ===========
 
