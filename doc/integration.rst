@@ -140,7 +140,9 @@ which is a release of its own. The change:
    hold at FF is checked in particular.
 5. Is signed off by a configuration of its own with a [frozen] table that keeps the base
    layers, the pins and the outline from the released final DEF, and holds the M8 and
-   M9 straps, beside the full sign-off of the changed layout.
+   M9 straps, beside the full sign-off of the changed layout. Its DRC draws must take
+   every window whose shapes changed, which ``scripts/drc_windows.py --before
+   --all-drawn`` checks, since the default draw takes only a fifth of the windows.
 
 ``make metal-trial`` runs steps 2, 3 and 5 on a copy of release 2.2's final database: it
 joins two inverters of island ``spare_core_x09_y03`` between its second flop's output and
