@@ -54,3 +54,15 @@ congestion check) 175 of 187 windows were drawn, and 6,0 6,7 6,9 7,0 14,0 14,9 1
 The last eleven draws added nine windows, so drawing every window would take many more
 draws. The windows never drawn are much the same as release 2.1's (run drc_draws_40),
 since the outline, the macros and the fill corners are the same.
+
+Seeds 42 to 46
+==============
+
+Five more draws ran side by side at the end, to reach window 9,15. All five passed with
+no violation and added windows 0,11, 2,0 and 4,1, so 46 draws took 325 of 368 windows.
+Window 9,15 was still not drawn, and 43 windows stay unchecked (28 meet a macro, 259
+cells in all)::
+
+  together: 325 of 368 windows, 325 of 368 region
+  not drawn (region): 43 windows, 28 meet a macro (6 inside one), 259 cells, at most 93 in one
+
