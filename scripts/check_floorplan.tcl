@@ -170,31 +170,7 @@ if {$share < $bus_share - 0.01} {
 }
 
 # scan chains, traced from each scan input through buffers and inverters
-proc next_on_chain {net} {
-  set found {}
-  set nets [list $net]
-  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
-    set further {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isSequential]} {
-          if {[[$iterm getMTerm] getName] eq "SI"} { lappend found $inst }
-          continue
-        }
-        set inputs [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
-        set outputs [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
-        if {[llength $inputs] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
-          lappend further [[lindex $outputs 0] getNet]
-        }
-      }
-    }
-    set nets $further
-  }
-  return $found
-}
+source scripts/net_trace.tcl
 
 proc reaches_port {net name} {
   set nets [list $net]

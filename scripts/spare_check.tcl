@@ -24,6 +24,8 @@ proc center_of {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
+source scripts/net_trace.tcl
+
 proc inputs_of {inst} {
   lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
 }
@@ -64,9 +66,9 @@ proc tree_nets {port} {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} continue
-        set outputs [outputs_of $inst]
-        if {[llength [inputs_of $inst]] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
-          lappend further [[lindex $outputs 0] getNet]
+        set next [through_net $inst]
+        if {$next ne "NULL"} {
+          lappend further $next
         }
       }
     }
@@ -161,31 +163,6 @@ if {[dict size $scan_enable_nets] == 0} {
 }
 
 # scan chains, from each scan input through buffers to the next SI, then on from QN
-proc next_on_chain {net} {
-  set found {}
-  set nets [list $net]
-  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
-    set further {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        if {[$master isSequential]} {
-          if {[[$iterm getMTerm] getName] eq "SI"} { lappend found $inst }
-          continue
-        }
-        set outputs [outputs_of $inst]
-        if {[llength [inputs_of $inst]] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
-          lappend further [[lindex $outputs 0] getNet]
-        }
-      }
-    }
-    set nets $further
-  }
-  return $found
-}
 
 set chain_of [dict create]
 for {set chain 0} {$chain < $core_chains + $fab_chains} {incr chain} {
