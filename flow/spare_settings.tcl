@@ -3,7 +3,6 @@
 # island grid
 # about 25 um in both directions, half that in the fabric register block's region
 set spare_pitch 25.0
-set spare_fab_unit u_regs
 set spare_reach 30.0
 
 # island mix, all LVT, from the kinds that release 2.1's synthesized netlist uses most
