@@ -66,3 +66,8 @@ cells in all)::
   together: 325 of 368 windows, 325 of 368 region
   not drawn (region): 43 windows, 28 meet a macro (6 inside one), 259 cells, at most 93 in one
 
+The layout was built again afterwards from the settings of commit 8bce72c, which drop an
+unread variable. Its final DEF, LEF and Liberty are the same, and its GDS has another
+content sum because the merge writes the time into the file. The draws were not run
+again on that GDS.
+

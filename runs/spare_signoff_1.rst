@@ -36,7 +36,9 @@ committed views. The layout did not change. The project's own checks then passed
   PASS reset to output, FF
 
 Every stage's database has no SLVT cell, every hand-off clock period equals the limits',
-and the LEF's outline and pins equal release 2.1's.
+and the LEF's outline and pins equal release 2.1's. The layout built again from the
+settings of commit 8bce72c, which drop an unread variable, has the same final DEF and the
+same LEF and Liberty. Sign-off was not run again on it.
 
 ===============================  =====================  =====================
 Figure                           Release 2.1            Release 2.2
