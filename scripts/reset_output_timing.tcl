@@ -105,10 +105,71 @@ foreach {reset synchronizer clock outputs} $resets {
   }
 }
 
+# The early side. The constraints take the hold check off the reset inputs, since the synchronizers release the
+# reset. Their assertion must still reach no register at the edge that launched it: with the outside's launch put at
+# the mean clock arrival, as for the other ports, and the constraints' input delay, every hold check that the reset
+# reaches must be met, except the removal checks at the synchronizer's own clear pins, which time the release that
+# the two flops take in step.
+foreach {reset synchronizer clock outputs} $resets {
+  set input_delay [constraint [format {^set_input_delay (\S+) -clock \[get_clocks \{%s\}\] (?:-rise |-fall )?(?:-min )?(?:-add_delay )?(?:-reference_pin \[get_pins \{\S+\}\] )?\[get_ports \{%s\}\]$} \
+    $clock $reset] "input delay on $reset against $clock"]
+  unset_path_exceptions -hold -from [get_ports $reset]
+  unset_input_delay -clock [get_clocks $clock] [get_ports $reset]
+  set_input_delay {*}[at_mean_arrival $clock] $input_delay [get_ports $reset]
+
+  set checked 0
+  set left_out {}
+  set worst {}
+  set through_clear 0
+  foreach path [find_timing_paths -from [get_ports $reset] -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set end_name [get_full_name $end]
+    set slack [get_property $path slack]
+    set pins [lmap point [get_property $path points] { get_property $point pin }]
+    if {[string match "$synchronizer\[./\]*" $end_name]} {
+      set instance [$end instance]
+      set clear 0
+      foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+        with_output_to_variable edges [list report_edges -from $end -to $output]
+        if {[string match "*Reg Set/Clr*" $edges]} {
+          set clear 1
+        }
+      }
+      if {$clear} {
+        lappend left_out $end_name
+        continue
+      }
+    }
+    incr checked
+    foreach pin $pins {
+      if {[string match "$synchronizer\[./\]*" [get_full_name $pin]] && [get_property $pin direction] eq "output"} {
+        incr through_clear
+        break
+      }
+    }
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack $end_name [expr {[get_property [lindex [get_property $path points] end] arrival] \
+        - [get_property [lindex [get_property $path points] 0] arrival]}]]
+    }
+  }
+  if {!$checked} {
+    fail "$corner_name early, $reset: no hold check reached"
+    continue
+  }
+  lassign $worst slack end_name path_delay
+  lappend results [format "%s early, %s: %d hold checks reached, %d of them through %s, worst slack %.1f ps at %s (path %.1f ps from an input delay of %.1f ps at the mean clock arrival); left to the synchronizer: %s" \
+    $corner_name $reset $checked $through_clear $synchronizer $slack $end_name $path_delay $input_delay [join $left_out ", "]]
+  if {$slack < 0} {
+    puts "$corner_name early, $reset to $end_name:"
+    report_checks -from [get_ports $reset] -to [get_pins $end_name] -path_delay min -fields {input_pin} -digits 2
+    fail [format "%s early, %s: hold slack %.1f ps at %s" $corner_name $reset $slack $end_name]
+  }
+}
+
 if {$failures} {
   lappend results "$failures failures"
 } else {
-  lappend results "PASS reset to output, $corner_name"
+  lappend results "PASS reset to output and early side, $corner_name"
 }
 set channel [open $::env(CHECK_OUT) w]
 puts $channel [join $results "\n"]

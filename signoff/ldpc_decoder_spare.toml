@@ -179,3 +179,13 @@ command = "make reset-output-timing BUILD_DIR=$layout DERIVATIVE=spare THREADS=4
 says = "is over the bound of"
 release = true
 needs = ["$layout/views/ldpc_decoder.v", "$layout/views/ldpc_decoder.slow.spef", "$layout/views/ldpc_decoder.fast.spef", "$layout/views/ldpc_decoder.slow.lib", "$layout/views/ldpc_decoder.fast.lib"]
+
+# a sequencer register that takes core_rst_n straight at its data input, which a reset reaches at the edge that
+# launched it: the early side of the reset check must fail at FF; -o holds the views as for loaded_reset_net
+[[fault]]
+name = "raw_reset_register"
+build = "python3 tests/faults/raw_reset_register.py $layout/views/ldpc_decoder.v"
+command = "make reset-output-timing BUILD_DIR=$layout DERIVATIVE=spare THREADS=4 -o $layout/views/ldpc_decoder.slow.lib -o $layout/views/ldpc_decoder.fast.lib -o $layout/views/ldpc_decoder.slow.spef -o $layout/views/ldpc_decoder.fast.spef"
+says = "early, core_rst_n: hold slack"
+release = true
+needs = ["$layout/views/ldpc_decoder.v", "$layout/views/ldpc_decoder.slow.spef", "$layout/views/ldpc_decoder.fast.spef", "$layout/views/ldpc_decoder.slow.lib", "$layout/views/ldpc_decoder.fast.lib"]
