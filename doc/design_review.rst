@@ -772,12 +772,14 @@ added clock sinks, the congestion headroom or the metal-only procedure.
        with the same balanced clock, so the insertion delay is common to both ends. The
        timer measured 332.5 ps on release 2.1. On the first release 2.2 layout dec_valid
        read 380.8 ps, so layout now times these paths with the clear arcs followed and
-       bounds 15 ps under the project's, and release 2.2 reads 270.1 ps. The early side
-       is not checked by a tool: the shortest reset path to a register input is about
-       187 ps at FF (estimate), against about 22 ps of clock arrival spread, so the
-       logic takes a reset one edge after its launch.
-     - ``make reset-output-timing`` (runs reset_output, spare_trial). The early side
-       is stated here as reasoning only.
+       bounds 15 ps under the project's, and release 2.2 reads 270.1 ps. The same
+       check times the early side: with the hold false path lifted and the reset
+       launched at the mean clock arrival, every hold check that a reset reaches must
+       be met, the removal checks at the synchronizer's clear pins aside. Release 2.2
+       reads +21.5 ps at FF, at the second synchronizer flop, and +69.1 ps at the
+       nearest register outside the synchronizers.
+     - ``make reset-output-timing`` (runs reset_output, spare_trial), seen to fail on
+       the faults loaded_reset_net (late side) and raw_reset_register (early side)
    * - P5
      - With the fabric region's islands all on fab_clk, 639 core registers of the
        decision store inside it would lie over 35 um from a core island for most grid

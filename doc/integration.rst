@@ -379,6 +379,12 @@ ahb_hresp       fab_rst_n   534.1         265.4         1,220
 The figures are release 2.2's (run reset_output), with an input delay of 0 ps. Release
 2.1 reads 308.1 and 332.5 ps at SS on sd_ready and dec_valid, within the same bounds.
 
+The same check times the assertion's early side. With the reset launched at the
+constraints' input delay from the mean clock arrival, every hold check that it reaches
+is met: in release 2.2 the worst is +21.5 ps at FF, at the second flop of the core
+synchronizer, and +69.1 ps at a register outside the synchronizers (run reset_output).
+No register of the block takes an asserted reset at the edge that launched it.
+
 Scan
 ====
 

@@ -78,7 +78,9 @@ Known limits of release 2.2, beside those of release 2.1:
   checked when one is taken into use.
 - The metal-only procedure was tried on a copy with two inverters between two spare
   flops (run metal_trial), not on a real change.
-- The early side of the reset paths is not checked by a tool (design review, row P4).
+- The early side of the reset paths is checked since commit 888e806 by the same make
+  target, added after run spare_signoff_1 and run on its layout (run reset_output). It
+  gives +21.5 ps at FF, at the second synchronizer flop.
 - Sign-off's DRC ran on 46 draws, 325 of the die's 368 windows, with no violation (run
   spare_drc_draws). The other 43 were not drawn and not checked: 28 meet a macro, 14
   hold fill with at most 14 other cells, and window 9,15 on the north edge holds 93.

@@ -1738,7 +1738,10 @@ delay is not counted, since the outside launches the reset and captures the outp
 the same clock. ``make reset-output-timing`` holds the final layout to these bounds with
 sign-off's extraction. Layout times the same paths, with the clear arcs followed and
 bounds 15 ps tighter, because the constraints bound the reset inputs by the period
-alone.
+alone. The same check holds the early side: an asserted reset, launched at the
+constraints' input delay from the mean clock arrival, must meet every hold check that it
+reaches, so that no register takes it at the edge that launched it. Only the removal
+checks at the synchronizers' own clear pins, which time the release, are left out.
 
 Metal-only changes
 ------------------

@@ -52,7 +52,46 @@ at SS with ``FAIL SS sd_ready: input delay plus path 991.0 ps is over the bound 
 ps`` and the same on dec_valid, and passed at FF. The same fault stands in release 2.2's
 sign-off configuration.
 
-Not checked: the early side. The hold false path from the reset pins stays, and no tool
-checks that a reset cannot reach the logic at the edge that launched it (design review,
-row P4). The slow and fast SPEF are the same extraction, so the corners differ by the
-libraries alone.
+The slow and fast SPEF are the same extraction, so the corners differ by the libraries
+alone.
+
+Early side
+==========
+
+The constraints keep the hold false path from the reset pins, because the synchronizers
+release each domain. Since commit 888e806 the same check also times the assertion's
+early side in its session (design review, row P4): it lifts the hold false path, puts the
+reset's launch at the mean clock arrival with the constraints' input delay (0 ps), as the
+other ports are launched, and fails on any hold check that the reset reaches with a
+negative slack. Only the removal checks at the synchronizer's own clear pins are left
+out, since they time the release, which the two flops take in step. Both layouts were
+run as ``scripts/reset_output_timing.tcl`` under the environment of ``make
+reset-output-timing``, release 2.1 with ``BUILD_DIR=build/fast/layout`` (final DEF
+f16d28f9...) and release 2.2 with ``BUILD_DIR=build/spare/layout`` (final DEF
+f80556e4...). Each reset reaches 575 core or 913 fabric hold checks, every one through its
+synchronizer.
+
+==========  ======  ==================  ==================  =========================
+Reset       Corner  Release 2.1 (ps)    Release 2.2 (ps)    Worst endpoint, 2.2
+==========  ======  ==================  ==================  =========================
+core_rst_n  FF      +45.2 / +97.0       +21.5 / +86.5       second synchronizer flop
+                                                            / u_sequencer.iss[7]
+core_rst_n  SS      +106.0 / +195.5     +49.4 / +170.6      same
+fab_rst_n   FF      +26.1 / +68.4       +25.6 / +69.1       second synchronizer flop
+                                                            / u_regs.response_ready
+fab_rst_n   SS      +66.0 / +154.7      +66.0 / +153.6      same
+==========  ======  ==================  ==================  =========================
+
+Each cell gives the worst hold slack over every check reached and then the worst outside
+the synchronizer, which is the logic that P4 is about. The second figure was read by a
+probe of the same paths that skipped the synchronizer's endpoints, not by the check. The
+worst check in every case is the second synchronizer flop's data input, reached from the
+first flop's clear arc, where the flop is itself held in clear. The logic takes an
+asserted reset one edge after its launch, with at least 68 ps to spare at FF in both
+releases.
+
+Failing run. On a scratch copy of release 2.2's views whose netlist wires the data input
+of u_sequencer.bank_addr[0] to core_rst_n (``tests/faults/raw_reset_register.py``),
+``make reset-output-timing`` failed with ``FAIL FF early, core_rst_n: hold slack -32.2 ps
+at u_sequencer.bank_addr[0]$_DFF_P_/D``. The same fault, raw_reset_register, stands in
+release 2.2's sign-off configuration.
