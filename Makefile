@@ -601,7 +601,8 @@ SPARE_CHECK_DB = $(BUILD_DIR)/$(if $(filter $(FINAL_STAGE),$(SPARE_CHECK_STAGE))
 spare-check: $(BUILD_DIR)/$(SPARE_CHECK_STAGE).odb
 	CHECK_DB=$(SPARE_CHECK_DB) $(if $(SPARE_TABLE),SPARE_TABLE=$(abspath $(SPARE_TABLE))) $(PNR) scripts/spare_check.tcl
 
-# each reset's fall through its synchronizer's clear to the outputs that it gates, one session a corner, rerun on
+# each reset's fall through its synchronizer's clear to the outputs that it gates, and the hold checks that its assertion
+# reaches, one session a corner, rerun on
 # every call so that a changed view is never judged by an older result
 reset-output-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib $(if $(VIEWS_SPEF_RULE),$(VIEWS_DIR)/$(TOP).$(corner).spef))
 	@mkdir -p $(VIEWS_DIR)/check
