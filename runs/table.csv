@@ -64,3 +64,4 @@ reset_output,reset to output,,,,,,,,,,reset_output.rst
 spare_signoff_1,full sign-off,13.7,0.0,,4.4,0,0,13445,53.3,0.0,spare_signoff_1.rst
 metal_trial,metal-only change,,,,,,0,,,0.0,metal_trial.rst
 spare_drc_draws,drc draws,,,,,,0,,,0.0,spare_drc_draws.rst
+release_2_2,release sign-off,13.7,0.0,,4.4,0,0,13445,53.3,0.0,release_2_2.rst
