@@ -240,6 +240,7 @@ signoff:
 	$(MAKE) signoff-layout BUILD_DIR=$(FAST_LAYOUT) || touch build/signoff.failed
 	$(MAKE) release-2-1-check || touch build/signoff.failed
 	$(MAKE) signoff-layout BUILD_DIR=$(SPARE_LAYOUT) || touch build/signoff.failed
+	$(MAKE) release-2-2-check || touch build/signoff.failed
 	@test ! -e build/signoff.failed || { echo "sign-off did not pass"; exit 1; }
 
 # release 1.0's stages are shared with release 2.0, and must still give the final DEF of run release_1
@@ -265,6 +266,14 @@ release-2-1-check: $(FAST_LAYOUT)/14_finish.odb
 	@echo "$(RELEASE_2_1_DEF_SUM)  $(FAST_LAYOUT)/final.def" | sha256sum --check --quiet \
 	  || { echo "release 2.1's final DEF is not that of run fast_signoff_1"; exit 1; }
 	@echo "release 2.1's final DEF has the content sum of run fast_signoff_1"
+
+# release 2.2 is released, and its layout must still give the final DEF of runs spare_signoff_1 and release_2_2
+RELEASE_2_2_DEF_SUM := f80556e4c7ef10cf057afb22a36fe7e1d02132da8a381e839db1cfae2de6d24e
+.PHONY: release-2-2-check
+release-2-2-check: $(SPARE_LAYOUT)/14_finish.odb
+	@echo "$(RELEASE_2_2_DEF_SUM)  $(SPARE_LAYOUT)/final.def" | sha256sum --check --quiet \
+	  || { echo "release 2.2's final DEF is not that of run release_2_2"; exit 1; }
+	@echo "release 2.2's final DEF has the content sum of run release_2_2"
 
 signoff-layout:
 	$(MAKE) $(SIGNOFF_INPUTS) views
