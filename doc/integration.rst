@@ -84,7 +84,8 @@ Release 2.2
 Release 2.2 is release 2.1 with islands of spare cells for metal-only changes
 (specification, section Release 2.2). Its function, outline, pins, pin layers and
 shapes, port budgets, register map, modes and scan ports are release 2.1's, so it is a
-drop-in replacement for release 2.1, under the same cell name.
+drop-in replacement for release 2.1, under the same cell name. It is released at commit
+888e806 (run release_2_2).
 
 - The views are committed in ``views/2.2/`` and built by ``make views
   BUILD_DIR=build/spare/layout`` into ``build/spare/layout/views/``. The SPEF is

@@ -28,11 +28,14 @@ Release 2.2).
      - Release 2.0's die, core, floorplan and pin shapes, as in release 2.1. The LEF's
        outline and pins equal release 2.1's
    * - Release commit
-     - Not yet made. ``make signoff SIGNOFF_FLAGS=--release`` has not been run on
-       release 2.2, so its release-only faults have been planted by hand only
+     - 888e806. ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of it signs
+       off releases 1.0, 1.1, 2.0, 2.1 and 2.2, with every fault planted (run
+       release_2_2). Later commits add run records and documents, and make's check of
+       release 2.2's final DEF sum
    * - Sign-off
-     - SIGNOFF PASS of ``signoff/ldpc_decoder_spare.toml`` in run spare_signoff_1, with
-       the project's own checks passing on its layout
+     - SIGNOFF PASS of ``signoff/ldpc_decoder_spare.toml`` in run spare_signoff_1 and,
+       with ``--release`` and 14 faults planted, in run release_2_2, with the project's
+       own checks passing on the same final DEF
    * - Committed views
      - ``views/2.2/ldpc_decoder.lef``, ``views/2.2/ldpc_decoder.slow.lib`` and
        ``views/2.2/ldpc_decoder.fast.lib``, checked by its sign-off
@@ -78,9 +81,10 @@ Known limits of release 2.2, beside those of release 2.1:
   checked when one is taken into use.
 - The metal-only procedure was tried on a copy with two inverters between two spare
   flops (run metal_trial), not on a real change.
-- The early side of the reset paths is checked since commit 888e806 by the same make
-  target, added after run spare_signoff_1 and run on its layout (run reset_output). It
-  gives +21.5 ps at FF, at the second synchronizer flop.
+- The early side of the reset paths is checked by the same make target since the
+  release commit (runs reset_output and release_2_2). It gives +21.5 ps at FF, at the
+  second synchronizer flop. The removal checks at the synchronizers' own clear pins stay
+  untimed, as the constraints leave them.
 - Sign-off's DRC ran on 46 draws, 325 of the die's 368 windows, with no violation (run
   spare_drc_draws). The other 43 were not drawn and not checked: 28 meet a macro, 14
   hold fill with at most 14 other cells, and window 9,15 on the north edge holds 93.
@@ -111,7 +115,9 @@ section Release 2.1).
    * - Release commit
      - bfefe94. ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of it signs
        off releases 1.0, 1.1, 2.0 and 2.1, with every fault planted (run release_2_1).
-       Later commits add only run records and documents
+       Later commits add run records, documents and release 2.2, whose flow leaves
+       release 2.1's stage inputs as they were; make holds release 2.1's final DEF to
+       run fast_signoff_1's content sum, and run release_2_2 signed it off again
    * - Sign-off
      - SIGNOFF PASS of ``signoff/ldpc_decoder_fast.toml`` in runs fast_signoff_1 and
        release_2_1, with the project's own checks passing on its layout

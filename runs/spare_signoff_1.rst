@@ -38,7 +38,8 @@ committed views. The layout did not change. The project's own checks then passed
 Every stage's database has no SLVT cell, every hand-off clock period equals the limits',
 and the LEF's outline and pins equal release 2.1's. The layout built again from the
 settings of commit 8bce72c, which drop an unread variable, has the same final DEF and the
-same LEF and Liberty. Sign-off was not run again on it.
+same LEF and Liberty. Run release_2_2 built it once more from the release commit and
+signed it off with ``--release``, with the same final DEF and figures.
 
 ===============================  =====================  =====================
 Figure                           Release 2.1            Release 2.2
