@@ -243,37 +243,24 @@ signoff:
 	$(MAKE) release-2-2-check || touch build/signoff.failed
 	@test ! -e build/signoff.failed || { echo "sign-off did not pass"; exit 1; }
 
-# release 1.0's stages are shared with release 2.0, and must still give the final DEF of run release_1
+# each released layout must still give the final DEF of the run that signed it off: its stages are shared with the
+# next release's, or, for release 2.2, it is the last release
+# arguments: target, layout folder, content sum, release, run
+define release_def_check
+.PHONY: $(1)
+$(1): $(2)/14_finish.odb
+	@echo "$(3)  $(2)/final.def" | sha256sum --check --quiet \
+	  || { echo "release $(4)'s final DEF is not that of run $(5)"; exit 1; }
+	@echo "release $(4)'s final DEF has the content sum of run $(5)"
+endef
 RELEASE_1_DEF_SUM := 5eaa0f85b85de5f8e26d259d36f0c97e682543253a9b57a833232a9b743f2118
-.PHONY: release-1-check
-release-1-check: build/layout/14_finish.odb
-	@echo "$(RELEASE_1_DEF_SUM)  build/layout/final.def" | sha256sum --check --quiet \
-	  || { echo "release 1.0's final DEF is not that of run release_1"; exit 1; }
-	@echo "release 1.0's final DEF has the content sum of run release_1"
-
-# release 2.0's stages are shared with release 2.1, and must still give the final DEF of run dual_signoff_1
 RELEASE_2_0_DEF_SUM := f054fcbdbbf3cec452630c4f68346e03c4d1560704cf9789e9714d851a677b22
-.PHONY: release-2-0-check
-release-2-0-check: $(DUAL_LAYOUT)/14_finish.odb
-	@echo "$(RELEASE_2_0_DEF_SUM)  $(DUAL_LAYOUT)/final.def" | sha256sum --check --quiet \
-	  || { echo "release 2.0's final DEF is not that of run dual_signoff_1"; exit 1; }
-	@echo "release 2.0's final DEF has the content sum of run dual_signoff_1"
-
-# release 2.1's stages are shared with release 2.2, and must still give the final DEF of run fast_signoff_1
 RELEASE_2_1_DEF_SUM := f16d28f98f6d781028377d3f58bd692dcfbd3038ddf53a43b5ab4b7386a82227
-.PHONY: release-2-1-check
-release-2-1-check: $(FAST_LAYOUT)/14_finish.odb
-	@echo "$(RELEASE_2_1_DEF_SUM)  $(FAST_LAYOUT)/final.def" | sha256sum --check --quiet \
-	  || { echo "release 2.1's final DEF is not that of run fast_signoff_1"; exit 1; }
-	@echo "release 2.1's final DEF has the content sum of run fast_signoff_1"
-
-# release 2.2 is released, and its layout must still give the final DEF of runs spare_signoff_1 and release_2_2
 RELEASE_2_2_DEF_SUM := f80556e4c7ef10cf057afb22a36fe7e1d02132da8a381e839db1cfae2de6d24e
-.PHONY: release-2-2-check
-release-2-2-check: $(SPARE_LAYOUT)/14_finish.odb
-	@echo "$(RELEASE_2_2_DEF_SUM)  $(SPARE_LAYOUT)/final.def" | sha256sum --check --quiet \
-	  || { echo "release 2.2's final DEF is not that of run release_2_2"; exit 1; }
-	@echo "release 2.2's final DEF has the content sum of run release_2_2"
+$(eval $(call release_def_check,release-1-check,build/layout,$(RELEASE_1_DEF_SUM),1.0,release_1))
+$(eval $(call release_def_check,release-2-0-check,$(DUAL_LAYOUT),$(RELEASE_2_0_DEF_SUM),2.0,dual_signoff_1))
+$(eval $(call release_def_check,release-2-1-check,$(FAST_LAYOUT),$(RELEASE_2_1_DEF_SUM),2.1,fast_signoff_1))
+$(eval $(call release_def_check,release-2-2-check,$(SPARE_LAYOUT),$(RELEASE_2_2_DEF_SUM),2.2,release_2_2))
 
 signoff-layout:
 	$(MAKE) $(SIGNOFF_INPUTS) views
