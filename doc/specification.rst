@@ -1765,6 +1765,7 @@ hold, FF / TT / SS               +4.4 / +12.9 / +23.5 ps     spare_signoff_1
 port register skew, core_clk SS  6.1 ps                      spare_signoff_1
 insertion delay, core_clk, SS    225 ps                      spare_signoff_1
 reset to output, SS              270.1 ps (dec_valid)        reset_output
+reset assertion, early side, FF  +21.5 ps hold slack         reset_output
 islands, spare cells, area       50, 700, 88.2 um2           spare_signoff_1
 largest distance to an island    30.4 um core, 26.4 um fab   spare_signoff_1
 SLVT cells                       0 of 84,198                 spare_signoff_1
