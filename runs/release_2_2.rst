@@ -51,8 +51,8 @@ final DEF, and the Liberty models within their bounds of 1 ps above and 25 ps be
 block's own timing (largest difference 15.5 ps at SS and 7.9 ps at FF).
 
 Release 2.2's final DEF (f80556e4...) is the one of runs spare_signoff_1, reset_output
-and spare_drc_draws, by a content sum read after the run (make holds no sum for release
-2.2), and the record check found its main figures equal to run
+and spare_drc_draws, by a content sum read after the run (the release commit's make holds
+no sum for release 2.2; commit 1045d53 adds that check), and the record check found its main figures equal to run
 spare_signoff_1's: setup +13.7 ps at SS, hold +4.4 ps at FF (shift mode, on a scan
 input; +5.0 ps in the functional mode), network region 0.75% with no overflow, IR drop
 1.00% and power 119.5 mW, both estimates. Its GDS was merged again by this run and has
