@@ -71,3 +71,18 @@ unread variable. Its final DEF, LEF and Liberty are the same, and its GDS has an
 content sum because the merge writes the time into the file. The draws were not run
 again on that GDS.
 
+
+Draws on the released GDS
+=========================
+
+Run release_2_2 merged the GDS again from the same final DEF (GDS 83034c18..., which
+differs by the merge's time stamps). Its default draw and five more, seeds 47 to 51,
+each pinned to three cores side by side (836 to 893 s a draw, 3.2 GB), ran on that GDS
+in the release checkout::
+
+  signoff run signoff/ldpc_decoder_spare.toml -D layout=build/spare/layout --only drc --seed N -j 3 \
+    --out build/signoff_spare_drc_seedN
+
+All six passed with no violation beyond the rule classes that stock blocks break too.
+``scripts/drc_windows.py --growth`` counts 224 of 368 windows drawn by the six. Window
+9,15 was again not drawn. The 46 draws above were not run again on this GDS.
