@@ -87,7 +87,9 @@ Known limits of release 2.2, beside those of release 2.1:
   untimed, as the constraints leave them.
 - Sign-off's DRC ran on 46 draws, 325 of the die's 368 windows, with no violation (run
   spare_drc_draws). The other 43 were not drawn and not checked: 28 meet a macro, 14
-  hold fill with at most 14 other cells, and window 9,15 on the north edge holds 93.
+  hold fill with at most 14 other cells, and window 9,15 on the north edge holds 93. Six
+  more draws on the GDS of run release_2_2 (224 windows) passed and did not take window
+  9,15 either.
 
 Release 2.1
 ===========

@@ -71,7 +71,6 @@ unread variable. Its final DEF, LEF and Liberty are the same, and its GDS has an
 content sum because the merge writes the time into the file. The draws were not run
 again on that GDS.
 
-
 Draws on the released GDS
 =========================
 
