@@ -58,7 +58,9 @@ set_output_delay {*}$fab_ports -min 0 $ahb_outputs
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock fab_clk 0 [get_ports fab_rst_n]
 
-# the resets assert asynchronously and release through their two-flop synchronizers, so only a one-cycle bound on the wire applies
+# each reset is asserted in step with its own clock and released through its two-flop synchronizer, so a one-cycle
+# bound on the wire takes the late side; the hold side is timed by the reset check (make reset-output-timing), which
+# lifts these hold exceptions in a session of its own and launches the reset at the mean clock arrival
 set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports fab_rst_n]

@@ -45,14 +45,14 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.meta", "u_core_reset.rst_n"]
 modes = ["func"]
-reason = "outside reset pin, asserted asynchronously and released through the core reset synchronizer"
+reason = "outside reset pin, asserted in step with core_clk and released through the core reset synchronizer; the hold side of the assertion is timed by the reset check (make reset-output-timing)"
 
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n"]
 to = ["u_fab_reset.meta", "u_fab_reset.rst_n"]
 modes = ["func"]
-reason = "outside reset pin, asserted asynchronously and released through the fabric reset synchronizer"
+reason = "outside reset pin, asserted in step with fab_clk and released through the fabric reset synchronizer; the hold side of the assertion is timed by the reset check (make reset-output-timing)"
 
 [[crossing]]
 scheme = "synchroniser"
