@@ -66,7 +66,7 @@ ifeq ($(BUILD_DIR),$(SPARE_LAYOUT))
 DERIVATIVE ?= spare
 endif
 ifeq ($(DERIVATIVE),spare)
-FLOW_SETTINGS := flow/dual_settings.tcl flow/fast_settings.tcl flow/spare_settings.tcl
+FLOW_SETTINGS := flow/dual_settings.tcl flow/fast_settings.tcl flow/spare_settings.tcl flow/reset_bounds.tcl
 NETLIST := build/fast/synth/$(TOP).v
 SYNTH_DIR := build/fast/synth
 SIM_DIR := $(BUILD_DIR)/sim
@@ -74,7 +74,7 @@ SIGNOFF_CONFIG := ldpc_decoder_spare
 COMMITTED_VIEWS := views/2.2
 PORT_TIMING_DOC := doc/port_timing_2.2.rst
 PIN_DOCS := doc/pins_2.0.csv doc/pin_groups_2.0.rst doc/outline_2.0.rst
-VIEWS_SCRIPT := flow/spare_views.tcl
+VIEWS_SCRIPT := flow/release_views.tcl
 VIEWS_SPEF_RULE = 1
 FUNC_SDC := constraints/func_fast.sdc
 VT_LIST := LVT RVT SLVT
@@ -82,6 +82,50 @@ STAGE_SCRIPT_3_pins := flow/held_pins.tcl
 STAGE_INPUTS_3_pins := views/2.0/ldpc_decoder.lef
 STAGE_INPUTS_7_scan_stitch := $(BUILD_DIR)/6_spares.odb
 endif
+# release 1.2, release 1.1's copy with the patches of ready/ (ahb_hreadyout high through a fabric reset), laid out
+# from its own synthesis by release 1.0's stages in release 1.0's outline and pins
+READY_LAYOUT := build/ready/layout
+ifeq ($(BUILD_DIR),$(READY_LAYOUT))
+DERIVATIVE ?= ready
+endif
+ifeq ($(DERIVATIVE),ready)
+FLOW_SETTINGS := flow/ready_settings.tcl flow/reset_bounds.tcl
+NETLIST := build/ready/synth/$(TOP).v
+SYNTH_DIR := build/ready/synth
+SIM_DIR := $(BUILD_DIR)/sim
+SIGNOFF_CONFIG := ldpc_decoder_ready
+COMMITTED_VIEWS := views/1.2
+PORT_TIMING_DOC := doc/port_timing_1.2.rst
+VIEWS_SCRIPT := flow/release_views.tcl
+VIEWS_SPEF_RULE = 1
+STAGE_SCRIPT_3_pins := flow/held_pins.tcl
+STAGE_INPUTS_3_pins := views/1.1/ldpc_decoder.lef
+endif
+# release 2.3, release 2.2's layout flow with spare islands on release 2.1's copy with the patches of ready/
+READY_FAST_LAYOUT := build/ready_fast/layout
+ifeq ($(BUILD_DIR),$(READY_FAST_LAYOUT))
+DERIVATIVE ?= ready_fast
+endif
+ifeq ($(DERIVATIVE),ready_fast)
+FLOW_SETTINGS := flow/dual_settings.tcl flow/fast_settings.tcl flow/spare_settings.tcl flow/reset_bounds.tcl
+NETLIST := build/ready_fast/synth/$(TOP).v
+SYNTH_DIR := build/ready_fast/synth
+SIM_DIR := $(BUILD_DIR)/sim
+SIGNOFF_CONFIG := ldpc_decoder_ready_fast
+COMMITTED_VIEWS := views/2.3
+PORT_TIMING_DOC := doc/port_timing_2.3.rst
+PIN_DOCS := doc/pins_2.0.csv doc/pin_groups_2.0.rst doc/outline_2.0.rst
+VIEWS_SCRIPT := flow/release_views.tcl
+VIEWS_SPEF_RULE = 1
+FUNC_SDC := constraints/func_fast.sdc
+VT_LIST := LVT RVT SLVT
+STAGE_SCRIPT_3_pins := flow/held_pins.tcl
+STAGE_INPUTS_3_pins := views/2.0/ldpc_decoder.lef
+STAGE_INPUTS_7_scan_stitch := $(BUILD_DIR)/6_spares.odb
+endif
+# the layouts with spare islands, and those whose reset inputs are timed on both sides by the reset check
+SPARE_DERIVATIVES := spare ready_fast
+RESET_TIMED := spare ready ready_fast
 # the metal-only trial on a copy of release 2.2's final layout, which is not released
 METAL_LAYOUT := build/spare/metal
 ifeq ($(BUILD_DIR),$(METAL_LAYOUT))
@@ -220,12 +264,12 @@ views-update: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib
 # the floorplan with cells by unit, and the routing demand estimated from the placed nets
 picture: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	PICTURE=$(BUILD_DIR)/layout.png DENSITY_PICTURE=$(BUILD_DIR)/routing_density.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	  $(if $(filter fast spare,$(DERIVATIVE)),VT_PICTURE=$(BUILD_DIR)/layout_vt.png) \
-	  $(if $(filter spare,$(DERIVATIVE)),SPARE_PICTURE=$(BUILD_DIR)/layout_spare.png) \
+	  $(if $(filter fast $(SPARE_DERIVATIVES),$(DERIVATIVE)),VT_PICTURE=$(BUILD_DIR)/layout_vt.png) \
+	  $(if $(filter $(SPARE_DERIVATIVES),$(DERIVATIVE)),SPARE_PICTURE=$(BUILD_DIR)/layout_spare.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
-# the whole sign-off: release 1.0, then the ECO on its database, then release 2.0, its speed grade, release 2.1, and
-# release 2.1 with spare cells, release 2.2, each by the command and the project's own checks
+# the whole sign-off: release 1.0, then the ECO on its database, then release 2.0, its speed grade, release 2.1,
+# release 2.1 with spare cells, release 2.2, and releases 1.2 and 2.3, each by the command and the project's own checks
 # the sub-makes stand on lines of their own, so that make -n doesn't start a sign-off run
 # SIGNOFF_FLAGS takes --record or --release; the views come first, since sign-off compares the committed ones with them
 SIGNOFF_FLAGS ?=
@@ -241,6 +285,8 @@ signoff:
 	$(MAKE) release-2-1-check || touch build/signoff.failed
 	$(MAKE) signoff-layout BUILD_DIR=$(SPARE_LAYOUT) || touch build/signoff.failed
 	$(MAKE) release-2-2-check || touch build/signoff.failed
+	$(MAKE) signoff-layout BUILD_DIR=$(READY_LAYOUT) || touch build/signoff.failed
+	$(MAKE) signoff-layout BUILD_DIR=$(READY_FAST_LAYOUT) || touch build/signoff.failed
 	@test ! -e build/signoff.failed || { echo "sign-off did not pass"; exit 1; }
 
 # each released layout must still give the final DEF of the run that signed it off: its stages are shared with the
@@ -266,8 +312,8 @@ signoff-layout:
 	$(MAKE) $(SIGNOFF_INPUTS) views
 	@rm -f $(BUILD_DIR)/signoff.failed
 	signoff run signoff/$(SIGNOFF_CONFIG).toml -D layout=$(BUILD_DIR) $(SIGNOFF_FLAGS) || touch $(BUILD_DIR)/signoff.failed
-	$(MAKE) congestion scan-flush xprop layout-targets views-check $(if $(filter fast spare,$(DERIVATIVE)),stage-vt-shares) \
-	  $(if $(filter spare,$(DERIVATIVE)),spare-check reset-output-timing)
+	$(MAKE) congestion scan-flush xprop layout-targets views-check $(if $(filter fast $(SPARE_DERIVATIVES),$(DERIVATIVE)),stage-vt-shares) \
+	  $(if $(filter $(SPARE_DERIVATIVES),$(DERIVATIVE)),spare-check) $(if $(filter $(RESET_TIMED),$(DERIVATIVE)),reset-output-timing)
 	@test ! -e $(BUILD_DIR)/signoff.failed || { echo "sign-off did not pass"; exit 1; }
 
 # a stage reruns only when the content of its inputs changes
@@ -278,7 +324,7 @@ define content_sum
 endef
 
 # the derivatives' netlists have rules of their own below
-ifeq ($(filter dual fast spare,$(DERIVATIVE)),)
+ifeq ($(filter dual fast spare ready ready_fast,$(DERIVATIVE)),)
 $(SYNTH_DIR)/$(TOP).sum: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
 	$(content_sum)
@@ -304,7 +350,7 @@ $(eval $(call stage_rule,3_pins,$(BUILD_DIR)/2_macros.odb))
 $(eval $(call stage_rule,4_grid,$(BUILD_DIR)/3_pins.odb))
 $(eval $(call stage_rule,5_scan_swap,$(BUILD_DIR)/4_grid.odb))
 $(eval $(call stage_rule,6_global_place,$(BUILD_DIR)/5_scan_swap.odb))
-ifeq ($(DERIVATIVE),spare)
+ifneq ($(filter $(SPARE_DERIVATIVES),$(DERIVATIVE)),)
 $(eval $(call stage_rule,6_spares,$(BUILD_DIR)/6_global_place.odb))
 endif
 $(eval $(call stage_rule,7_scan_stitch,$(BUILD_DIR)/6_global_place.odb))
@@ -353,14 +399,15 @@ clean:
 
 # the test command: model, unit benches, the bench with its mutants, the flow through placement with its checks,
 # equivalence of the placed netlist and the early sign-off of the placed layout, for release 1.x, release 2.0,
-# release 2.1 and release 2.2 side by side, with release 2.2's spare check on its placed layout
+# release 2.1, release 2.2, release 1.2 and release 2.3 side by side, with the spare check of releases 2.2 and 2.3 on
+# their placed layouts
 test: ci
 # release 2.1's copy and synthesis serve the lanes of releases 2.1 and 2.2, so they are built before the lanes start
 ci: model-test unit-test
 	$(MAKE) $(FAST_NETLIST)
-	$(MAKE) -j4 ci-release ci-dual ci-fast ci-spare
+	$(MAKE) -j6 ci-release ci-dual ci-fast ci-spare ci-ready ci-ready-fast
 
-.PHONY: ci-release ci-dual ci-fast ci-spare flow-check
+.PHONY: ci-release ci-dual ci-fast ci-spare ci-ready ci-ready-fast flow-check
 ci-release:
 	$(MAKE) bench-check eco-bench-check
 	$(MAKE) flow-check
@@ -376,6 +423,14 @@ ci-fast:
 ci-spare:
 	$(MAKE) spare-bench-check
 	$(MAKE) flow-check spare-check DERIVATIVE=spare BUILD_DIR=$(SPARE_LAYOUT) SPARE_CHECK_STAGE=9_repair_timing
+
+ci-ready:
+	$(MAKE) ready-bench-check
+	$(MAKE) flow-check DERIVATIVE=ready BUILD_DIR=$(READY_LAYOUT)
+
+ci-ready-fast:
+	$(MAKE) ready-fast-bench-check
+	$(MAKE) flow-check spare-check DERIVATIVE=ready_fast BUILD_DIR=$(READY_FAST_LAYOUT) SPARE_CHECK_STAGE=9_repair_timing
 
 flow-check: check-floorplan equiv early
 
@@ -406,10 +461,10 @@ scan-flush: $(SIM_DIR)/cells.v
 xprop: $(SIM_DIR)/cells.v
 	$(call GATE_SIM,reset_xprop_tb,$(SIM_DIR)/reset_xprop.log,$(SIM_DIR)/cells.v $(GATE_MODELS) $(BUILD_DIR)/final.v tests/xprop/reset_xprop_tb.sv)
 
-# the speed grade and its spare-cell layout are held to release 2.0's die and pin places as well
+# the layouts that take a released outline are held to its pin places as well
 layout-targets: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	CHECK_DB=$(BUILD_DIR)/final.odb $(PNR) scripts/check_layout_targets.tcl
-ifneq ($(filter fast spare,$(DERIVATIVE)),)
+ifneq ($(filter fast ready $(SPARE_DERIVATIVES),$(DERIVATIVE)),)
 	python3 scripts/pin_table.py $(BUILD_DIR)/final.def $(PIN_DOCS) --check
 endif
 
@@ -635,6 +690,42 @@ $(METAL_LAYOUT)/15_metal_change.odb: $(METAL_LAYOUT)/15_metal_change.sum
 SPARE_CI_CHECKS ?= lock,design,bench
 spare-bench-check: $(FAST_SRC)/applied
 	signoff run signoff/$(TOP)_spare.toml --only $(SPARE_CI_CHECKS) --out build/signoff_ci_spare
+
+# releases 1.2 and 2.3: the copies of releases 1.1 and 2.1 with the patches of ready/, each from its own synthesis
+READY_PATCHES := ready/rtl.patch $(wildcard ready/tb.patch)
+READY_DIR := build/ready
+READY_SRC := $(READY_DIR)/src
+READY_NETLIST := $(READY_DIR)/synth/$(TOP).v
+READY_FAST_DIR := build/ready_fast
+READY_FAST_SRC := $(READY_FAST_DIR)/src
+READY_FAST_NETLIST := $(READY_FAST_DIR)/synth/$(TOP).v
+.PHONY: ready-src ready-fast-src ready-bench-check ready-fast-bench-check
+
+ready-src: $(READY_SRC)/applied
+ready-fast-src: $(READY_FAST_SRC)/applied
+
+$(eval $(call patched_copy,$(READY_SRC),$(ECO_PATCHES) $(READY_PATCHES),$(READY_DIR)/synth,constraints/func.sdc))
+$(eval $(call patched_copy,$(READY_FAST_SRC),$(FAST_PATCHES) $(READY_PATCHES),$(READY_FAST_DIR)/synth,$(FAST_SDC)))
+
+ifeq ($(DERIVATIVE),ready)
+EQUIV_DIR = $(realpath build)/equiv_ready
+equiv: RTL_FILES := $(addprefix $(READY_SRC)/,$(RTL_FILES))
+equiv: $(READY_SRC)/applied
+endif
+ifeq ($(DERIVATIVE),ready_fast)
+EQUIV_DIR = $(realpath build)/equiv_ready_fast
+equiv: RTL_FILES := $(addprefix $(READY_FAST_SRC)/,$(RTL_FILES))
+equiv: $(READY_FAST_SRC)/applied
+endif
+
+# their benches in CI, with coverage and mutants on the one-unit copy
+READY_CI_CHECKS ?= lock,design,bench,coverage,mutants
+ready-bench-check: $(READY_SRC)/applied
+	signoff run signoff/$(TOP)_ready.toml --only $(READY_CI_CHECKS) --out build/signoff_ci_ready
+
+READY_FAST_CI_CHECKS ?= lock,design,bench
+ready-fast-bench-check: $(READY_FAST_SRC)/applied
+	signoff run signoff/$(TOP)_ready_fast.toml --only $(READY_FAST_CI_CHECKS) --out build/signoff_ci_ready_fast
 
 # faults for the sign-off, last so that none of their targets becomes the default
 include tools/faults.mk
