@@ -60,12 +60,17 @@ STAGE_SCRIPT_3_pins := flow/held_pins.tcl
 STAGE_INPUTS_3_pins := views/2.0/ldpc_decoder.lef
 endif
 # release 2.2, release 2.1 laid out again from its synthesis with islands of spare cells, which a stage of its own adds
-# after global placement, with the settings of flow/spare_settings.tcl on top of release 2.1's
+# after global placement, with the settings of flow/spare_settings.tcl on top of release 2.1's; release 2.3 takes the
+# same settings on its own copy (below)
 SPARE_LAYOUT := build/spare/layout
 ifeq ($(BUILD_DIR),$(SPARE_LAYOUT))
 DERIVATIVE ?= spare
 endif
-ifeq ($(DERIVATIVE),spare)
+READY_FAST_LAYOUT := build/ready_fast/layout
+ifeq ($(BUILD_DIR),$(READY_FAST_LAYOUT))
+DERIVATIVE ?= ready_fast
+endif
+ifneq ($(filter spare ready_fast,$(DERIVATIVE)),)
 FLOW_SETTINGS := flow/dual_settings.tcl flow/fast_settings.tcl flow/spare_settings.tcl flow/reset_bounds.tcl
 NETLIST := build/fast/synth/$(TOP).v
 SYNTH_DIR := build/fast/synth
@@ -102,26 +107,12 @@ STAGE_SCRIPT_3_pins := flow/held_pins.tcl
 STAGE_INPUTS_3_pins := views/1.1/ldpc_decoder.lef
 endif
 # release 2.3, release 2.2's layout flow with spare islands on release 2.1's copy with the patches of ready/
-READY_FAST_LAYOUT := build/ready_fast/layout
-ifeq ($(BUILD_DIR),$(READY_FAST_LAYOUT))
-DERIVATIVE ?= ready_fast
-endif
 ifeq ($(DERIVATIVE),ready_fast)
-FLOW_SETTINGS := flow/dual_settings.tcl flow/fast_settings.tcl flow/spare_settings.tcl flow/reset_bounds.tcl
 NETLIST := build/ready_fast/synth/$(TOP).v
 SYNTH_DIR := build/ready_fast/synth
-SIM_DIR := $(BUILD_DIR)/sim
 SIGNOFF_CONFIG := ldpc_decoder_ready_fast
 COMMITTED_VIEWS := views/2.3
 PORT_TIMING_DOC := doc/port_timing_2.3.rst
-PIN_DOCS := doc/pins_2.0.csv doc/pin_groups_2.0.rst doc/outline_2.0.rst
-VIEWS_SCRIPT := flow/release_views.tcl
-VIEWS_SPEF_RULE = 1
-FUNC_SDC := constraints/func_fast.sdc
-VT_LIST := LVT RVT SLVT
-STAGE_SCRIPT_3_pins := flow/held_pins.tcl
-STAGE_INPUTS_3_pins := views/2.0/ldpc_decoder.lef
-STAGE_INPUTS_7_scan_stitch := $(BUILD_DIR)/6_spares.odb
 endif
 # the layouts with spare islands, and those whose reset inputs are timed on both sides by the reset check
 SPARE_DERIVATIVES := spare ready_fast
