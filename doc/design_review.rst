@@ -13,7 +13,9 @@ ECO of release 1.1 (section Counter ECO). Rows D1 to D8 are the findings of the 
 reviews of the two-unit derivative, release 2.0 (section Two-unit derivative), and rows
 F1 to F18 those of the two reviews of its speed grade, release 2.1 (section Speed
 grade at 833 ps), and rows P1 to P8 those of the two reviews of release 2.2 with spare
-cells (section Spare cells). Every fix is part of the
+cells (section Spare cells). Rows H1 to H3 are the faults of the AHB port in a fabric
+reset and of the reset constraints that releases 1.2 and 2.3 mend (section Ready through
+a fabric reset). Every fix is part of the
 ldpc_decoder specification or the ldpc_decoder interface. Bench runs are named by their
 test (test=NAME).
 
@@ -186,9 +188,12 @@ already held, the fix column says so, and the documents now state what it does.
        ahb_hreadyout at their register values until the next edge, so a transfer could
        complete into a domain already in reset.
      - serious
-     - sd_ready, dec_valid, ahb_hreadyout and ahb_hresp are ANDed with the synchronized
-       reset, which asserts asynchronously. sd_ready and ahb_hreadyout rise at the third
-       edge after the reset input rises.
+     - sd_ready, dec_valid and ahb_hresp are ANDed with the synchronized reset, which
+       the synchronizer's clear asserts without waiting for an edge, so they are 0 through
+       the reset. ahb_hreadyout is ORed with the inverted synchronized reset and is 1 with
+       ahb_hresp 0 through a fabric reset, and the port takes no address phase until the
+       third edge after fab_rst_n rises (row H1). sd_ready rises at the third edge after
+       core_rst_n rises.
      - test=core_reset and test=fabric_reset, with an access in the first cycle after
        each reset
    * - F3
@@ -816,3 +821,55 @@ added clock sinks, the congestion headroom or the metal-only procedure.
      - Sign-off's hold at FF on release 2.2, and the metal-only procedure of the
        integration notes
 
+Ready through a fabric reset
+============================
+
+Releases 1.2 and 2.3 are releases 1.1 and 2.2 with the AHB port ready through a fabric
+reset, laid out again in their outlines and pins, with the hold side of both reset inputs
+timed. Rows H1 to H3 are the faults that they mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A STATUS read at fabric edge n gets its zero-wait OKAY at edge n + 1, and
+       fab_rst_n falls just after it, in step, for 4 to 8 cycles while the master drives
+       IDLE and the bus multiplexer still selects the block. ahb_hreadyout, ANDed with the
+       synchronized reset, is 0 at every edge of the reset and at the first three after
+       it, so HREADY of the whole bus is low and every master stalls, against AMBA
+       AHB-Lite, section Reset. A block held in reset while unused stalls the bus for good.
+     - serious
+     - The response register resets to 1 and ahb_hreadyout is ORed with the inverted
+       synchronized reset (``ready/rtl.patch``), so the port answers every cycle of the
+       reset with a zero-wait OKAY. ahb_hresp stays ANDed with the reset. Releases 1.0,
+       1.1, 2.0, 2.1 and 2.2 keep the fault.
+     - test=ready_reset, at the minimum reset length and a longer one, which fails on the
+       copy without the mend and on the fault ready_low_in_reset
+   * - H2
+     - With the port ready through the reset, a master that addresses the block at the
+       first or second edge after fab_rst_n rises gets OKAY for a transfer that is not
+       performed (a write is lost, a read returns 0).
+     - minor
+     - The interface names the third edge after fab_rst_n rises as the first at which the
+       block takes an address phase, and states that an earlier one is ignored.
+     - test=ready_reset, whose address phase one edge earlier is ignored
+   * - H3
+     - The functional constraints take the hold check off both reset inputs, and the
+       sign-off configurations give the reset crossings the reason that the resets assert
+       asynchronously, against the interface's rule that each is asserted in step with
+       its clock. The early side was timed only on release 2.2, and the first layout of
+       release 1.2, without layout bounds on the reset paths, read 584.7 ps from
+       core_rst_n to sd_ready at SS against 488 ps.
+     - serious
+     - The written reasons state the in-step rule and name the reset check, which runs
+       inside ``make signoff`` on releases 1.2, 2.2 and 2.3, and release 1.2 is laid out
+       with the bounds of ``flow/reset_bounds.tcl`` as releases 2.2 and 2.3 are. Releases
+       1.0, 1.1, 2.0 and 2.1 are not laid out again, and their hold side stays untimed.
+     - ``make reset-output-timing`` on releases 1.2 and 2.3, seen to fail on the first
+       layout of release 1.2 and on the faults loaded_reset_net and raw_reset_register

@@ -315,14 +315,23 @@ the pin, and the worst slack of each group of ports there (layout of run signoff
 Resets
 ======
 
-core_rst_n and fab_rst_n are active low, asserted asynchronously and synchronized inside
-the block. Each must be held low for at least 4 cycles of its own clock, with both clocks
-running. After the reset input rises, the domain leaves reset at the second rising edge
-of its clock, sd_ready or ahb_hreadyout rises at the third, and the first beat or AHB
-address phase can be taken at the fourth. sd_ready and dec_valid are 0 from the moment
-core_rst_n falls, and ahb_hreadyout and ahb_hresp from the moment fab_rst_n falls,
-because each is gated by its domain's synchronized reset. Those four outputs therefore
-have a path from their reset pin.
+core_rst_n and fab_rst_n are active low, each asserted in step with its own clock and
+released by a synchronizer inside the block. Each must be held low for at least 4 cycles
+of its own clock, with both clocks running. After the reset input rises, the domain leaves
+reset at the second rising edge of its clock. sd_ready rises at the third edge and the
+first beat can transfer at the fourth. sd_ready and dec_valid are 0 from the moment
+core_rst_n falls, because each is gated by the core's synchronized reset.
+
+ahb_hreadyout is 1 and ahb_hresp 0 from the moment fab_rst_n falls, so a bus multiplexer
+that still selects the block sees a zero-wait OKAY in every cycle of a fabric reset, as
+AMBA AHB-Lite, section Reset, asks. A data phase that the reset cuts short ends with OKAY
+and is not performed, except a LIMIT or TABLE write whose wait state had already ended.
+A master may address the block again from the third rising edge of fab_clk after
+fab_rst_n rises, and an address phase before that edge is ignored. In releases 1.0, 1.1,
+2.0, 2.1 and 2.2, ahb_hreadyout is instead 0 from the fall of fab_rst_n until the third
+edge after it rises, so a fabric reset there stalls a bus whose multiplexer still selects
+the block. The four outputs sd_ready, dec_valid, ahb_hreadyout and ahb_hresp have a path
+from their reset pin.
 
 .. list-table::
    :header-rows: 1
@@ -352,21 +361,24 @@ and are undefined at power-up, so software polls STATUS until WRITABLE is 1, wri
 and all 72 TABLE entries and then sets CTRL.ENABLE.
 
 The constraints bound each reset input to one cycle of its clock on the wire, counted
-without clock latency and with no hold check, since the synchronizer releases it. The top
-must meet that bound, which the Liberty models cannot express.
+without clock latency, since the synchronizer releases it, and they leave the hold check
+of the reset inputs to the reset check below. The top must meet that bound, which the
+Liberty models cannot express.
 
 Each reset must be asserted in step with its own clock: core_rst_n falls after a rising
 edge of core_clk, and fab_rst_n after a rising edge of fab_clk, by the input delay that
 the constraints give the reset pins (0 ps), so that a register of the top launches it.
 Release is unchanged and may come at any point of the cycle, because the synchronizer
 releases the domain. A reset asserted in this way reaches the four gated outputs before
-the next rising edge, and the top sees them at 0 at the first edge at which the domain is
-in reset. In release 2.2 the path from the reset pin to those outputs is held to the
-period less the output delay and the setup uncertainty, 378 ps for sd_ready and
-dec_valid and 1,220 ps for ahb_hreadyout and ahb_hresp, at SS and FF (``make
-reset-output-timing``). Clock latency is not counted, because the top launches the reset
-and captures the outputs with the same clock. A reset asserted out of step leaves the
-transfer at the next edge open, as the ldpc_decoder interface, section Resets, states.
+the next rising edge, and the top sees sd_ready, dec_valid and ahb_hresp at 0, and
+ahb_hreadyout at 1 (0 in releases 1.0, 1.1, 2.0, 2.1 and 2.2), at the first edge at which
+the domain is in reset. In releases 1.2, 2.2 and 2.3 the path from the reset pin to those
+outputs is held to the period less the output delay and the setup uncertainty, 378 ps (488
+ps in release 1.2) for sd_ready and dec_valid and 1,220 ps for ahb_hreadyout and
+ahb_hresp, at SS and FF (``make reset-output-timing``). Clock latency is not counted,
+because the top launches the reset and captures the outputs with the same clock. A reset
+asserted out of step leaves the transfer at the next edge open, as the ldpc_decoder
+interface, section Resets, states.
 
 ==============  ==========  ============  ============  ==========
 Output          Reset       SS (ps)       FF (ps)       Bound (ps)

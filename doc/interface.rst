@@ -37,7 +37,7 @@ The module is ``ldpc_decoder``. It is built with one column unit (``COLUMN_UNITS
      - in
      - 1
      -
-     - Core reset, active low, asynchronous assertion, synchronized inside
+     - Core reset, active low, asserted in step with core_clk, synchronized inside
    * - fab_clk
      - in
      - 1
@@ -47,7 +47,7 @@ The module is ``ldpc_decoder``. It is built with one column unit (``COLUMN_UNITS
      - in
      - 1
      -
-     - Fabric reset, as core_rst_n for the fabric domain
+     - Fabric reset, active low, asserted in step with fab_clk, synchronized inside
    * - sd_valid
      - in
      - 1
@@ -127,7 +127,7 @@ The module is ``ldpc_decoder``. It is built with one column unit (``COLUMN_UNITS
      - out
      - 1
      - fab
-     - Slave ready. 0 while the fabric domain is in reset.
+     - Slave ready. 1 while the fabric domain is in reset.
    * - ahb_hresp
      - out
      - 1
@@ -262,15 +262,19 @@ cycle of the data phase.
      - (0, 0) (0, 1) (1, 1)
      - one wait state, then ERROR
 
+In every other cycle, a fabric reset included (section Resets), ahb_hreadyout is 1 and
+ahb_hresp 0.
+
 A read returns the register as it stands in the transfer's address phase, except that a
-read in the data phase of a CTRL write sees the new ENABLE. A CTRL or SAMPLE write takes
-effect at the end of its data phase, so a read in the data phase of a SAMPLE write returns
-the counters and samples as they were before the sample. A write of LIMIT or TABLE is judged at the end of its wait
-state, against WRITABLE and the write data that the master holds there, and it is
-performed at that edge if it is accepted. The wait state is there because the refusal
-depends on the write data, which arrives late in the data phase. A LIMIT or TABLE write
-with a wrong size or alignment takes the ERROR at once, without the wait state. A
-transfer that gets ERROR changes nothing.
+read in the data phase of a CTRL write sees the new ENABLE, in CTRL and in
+STATUS.WRITABLE. A CTRL or SAMPLE write takes effect at the end of its data phase, so a
+read in the data phase of a SAMPLE write returns the counters and samples as they were
+before the sample. A write of LIMIT or TABLE is judged at the end of its wait state,
+against WRITABLE and the write data that the master holds there, and it is performed at
+that edge if it is accepted. The wait state is there because the refusal depends on the
+write data, which arrives late in the data phase. A LIMIT or TABLE write with a wrong size
+or alignment takes the ERROR at once, without the wait state. A transfer that gets ERROR
+changes nothing.
 
 Register map
 ------------
@@ -467,8 +471,8 @@ Concurrent requests
    * - SAMPLE and CTRL writes back to back
      - Independent, each taking effect at the end of its own data phase.
    * - Fabric reset during a SAMPLE write's data phase
-     - The sample is not performed, as for any transfer whose data phase falls in the
-       reset, and the reset clears the counters and samples.
+     - The sample is not performed, as for any other transfer whose data phase falls in
+       the reset, and the reset clears the counters and samples.
    * - SAMPLE write in the first address phase after a fabric reset
      - Performed like any other sample. The reset cleared the counters, so the samples
        hold only the events counted after the reset ends.
@@ -489,13 +493,27 @@ Resets
 
 A reset input must be held low for at least 4 cycles of its own clock, with both clocks
 running. It must be asserted in step with its own clock, falling after a rising edge by
-the input delay that the constraints give the reset pins. sd_ready and dec_valid are 0
-from the moment core_rst_n falls, and ahb_hreadyout and ahb_hresp from the moment
-fab_rst_n falls, without waiting for a clock edge, so they are 0 at the first rising
-edge at which the domain is in reset. After the reset input rises, the domain leaves
-reset at the second rising edge of its clock, and sd_ready or ahb_hreadyout rises at the
-third. The first beat can transfer, and the first AHB address phase can be taken, at the
-fourth edge. The resets may be applied alone or together, in any order.
+the input delay that the constraints give the reset pins. After the reset input rises,
+the domain leaves reset at the second rising edge of its clock. The resets may be applied
+alone or together, in any order.
+
+sd_ready and dec_valid are 0 from the moment core_rst_n falls, without waiting for a clock
+edge, so they are 0 at the first rising edge at which the core domain is in reset.
+sd_ready rises at the third edge after core_rst_n rises, and the first beat can transfer
+at the fourth.
+
+ahb_hreadyout is 1 and ahb_hresp 0 from the moment fab_rst_n falls, so the port answers
+with a zero-wait OKAY in every cycle of a fabric reset, as AMBA AHB-Lite (section Reset)
+asks of a slave, and a bus that still selects the block is not held. A data phase that
+the reset cuts short ends with OKAY and is not performed, and a read returns 0. A LIMIT
+or TABLE write whose wait state ended before the reset fell stays performed. The first
+address phase that the block takes is at the third rising edge of fab_clk after fab_rst_n
+rises. An address phase at an earlier edge, during the reset or after it, is ignored, and
+its data phase ends with OKAY.
+
+In releases 1.0, 1.1, 2.0, 2.1 and 2.2, ahb_hreadyout is instead 0 from the moment
+fab_rst_n falls until the third edge after it rises, and the first address phase is taken
+at the fourth edge, where a LIMIT or TABLE write is accepted if the core is idle.
 
 .. list-table::
    :header-rows: 1
@@ -511,31 +529,37 @@ fourth edge. The resets may be applied alone or together, in any order.
        added. CTRL, LIMIT and TABLE are unchanged, so with ENABLE at 1 the core
        acknowledges again and decodes the next complete codeword.
    * - fab_rst_n alone
-     - ahb_hreadyout is 0 until the third edge after the reset, and ahb_hresp is 0. A
-       transfer whose data phase falls in the reset is not performed. CTRL, the request,
-       both counters and both samples clear, and STATUS reads 0x3 as described above. LIMIT and
-       TABLE are kept. The codeword in decode finishes and its output completes. A
-       loaded codeword stays loaded, except that a codeword that reaches its start
-       within the few core cycles before the core sees the request fall (about one
-       fabric cycle and three core cycles after fab_rst_n falls) may still start, and
-       then runs to the end. The core then reports idle.
+     - ahb_hreadyout is 1 and ahb_hresp is 0 until the block takes transfers again. A
+       transfer whose data phase falls in the reset is not performed, except a LIMIT or
+       TABLE write whose wait state ended before the reset, which was performed. CTRL, the
+       request, both counters and both samples clear, and STATUS reads 0x3 as described
+       above. LIMIT and TABLE are kept. The codeword in decode finishes and its output
+       completes. A loaded codeword stays loaded, except that a codeword that reaches its
+       start within the few core cycles before the core sees the request fall (about one
+       fabric cycle and three core cycles after fab_rst_n falls) may still start, and then
+       runs to the end. The core then reports idle.
    * - Both
      - As both rows above. No codeword survives.
 
 A codeword whose status beat is sent while fab_rst_n is low, or in the first three fabric
 cycles after it rises, may or may not be counted, and so may a codeword whose status beat
-is sent within about 4 core cycles before core_rst_n falls. Every other codeword whose
-status beat is sent is counted, and no reset ever adds a count.
+transfers at one of the last four rising edges of core_clk before core_rst_n falls. Every
+other codeword whose status beat is sent is counted, and a read whose address phase comes 6
+core cycles and 8 fabric cycles or more after its status beat shows it, in the counters or,
+after a SAMPLE write between them, in the samples. No reset ever adds a count.
 
 The first transfer after a reset is handled normally. After a fabric reset, a STATUS read
-in the first cycle in which ahb_hreadyout is 1 returns 0x3. A LIMIT or TABLE write in that
-cycle is judged at the end of its wait state, when the synchronizers already show the
-core, and it is accepted if the core is idle. After a core reset, the first beat accepted is beat 0 of a
-codeword.
+whose address phase is at the third edge returns 0x3. A LIMIT or TABLE write at that edge
+gets ERROR, because its wait state ends while the synchronizers still hold their reset
+values and WRITABLE is 0. One at the fourth edge or later is judged when the
+synchronizers show the core, and it is accepted if the core is idle. After a core reset,
+the first beat accepted is beat 0 of a codeword.
 
 If a reset is asserted out of step with its clock, at any other point of the cycle, the
-outside can't count on the outcome at the first rising edge after it falls. A beat
-offered on the input stream at that edge may be taken or dropped, a beat on the output
-stream may be seen by the receiver or not, and an AHB address or data phase that ends at
-that edge may or may not take effect. Transfers at earlier edges are not affected. The
-release of a reset needs no such alignment.
+outside can't count on the outcome at the first rising edge after it falls. A beat offered
+on the input stream at that edge may be taken or dropped, a beat on the output stream may
+be seen by the receiver or not, an AHB address or data phase that ends at that edge may or
+may not take effect, and a LIMIT or TABLE write whose wait state ends at that edge can
+leave any value in the register, so software writes LIMIT and TABLE again after such a
+reset. Transfers at earlier edges are not affected. The release of a reset needs no such
+alignment.

@@ -43,7 +43,10 @@ Release 2.2).
      - ``make views BUILD_DIR=build/spare/layout``, into ``build/spare/layout/views/``
    * - Sources that sign it off
      - Release 2.1's, with ``flow/spare_settings.tcl``, ``flow/spares.tcl`` and
-       ``flow/spare_views.tcl``
+       ``flow/spare_views.tcl`` at the release commit. Later commits move the reset bounds
+       of ``flow/spare_settings.tcl`` into ``flow/reset_bounds.tcl`` and rename the views
+       script ``flow/release_views.tcl``, and release 2.2 built from them keeps the final
+       DEF of run release_2_2
 
 The worst setup paths of the final layout at SS, by the units they start and end in
 (``scripts/path_groups.py`` on sign-off's extraction, in a session that reads the port

@@ -579,19 +579,28 @@ scan_en. The decision store has one gate per block, 36 in all.
 Resets
 ======
 
-core_rst_n and fab_rst_n are active low. Each passes through its own ``reset_sync``,
-which asserts asynchronously and releases on the second rising edge of its clock, and the
+core_rst_n and fab_rst_n are active low, and the outside asserts each in step with its
+own clock. Each passes through its own ``reset_sync``, whose clear follows the reset
+input at once and which releases on the second rising edge of its clock, and the
 synchronized reset acts synchronously in its domain. Each reset must be held low for at
 least 4 cycles of its own clock, with both clocks running. The clear needs one edge of the
 synchronized reset, and the minimum leaves margin for an assertion that falls close to an
 edge. Verification applies each reset at exactly this length, alone and together.
 
-Four port outputs do not wait for an edge. sd_ready, dec_valid, ahb_hreadyout and
-ahb_hresp are register outputs ANDed with the synchronized reset of their domain, so they
-fall as soon as the reset input falls. Without the gate they would keep their value until
-the next edge, and a beat or an AHB transfer could complete into a domain already in
-reset. After the reset input rises, the synchronized reset is released at the second
-rising edge of the clock, and sd_ready and ahb_hreadyout rise at the third.
+Four port outputs do not wait for an edge. sd_ready, dec_valid and ahb_hresp are
+register outputs ANDed with the synchronized reset of their domain, so they fall as soon
+as the reset input falls. Without the gate they would keep their value until the next
+edge, and a beat could complete into a core domain already in reset, or an ERROR could
+be given for a transfer that the reset cuts short. ahb_hreadyout is the response register
+ORed with the inverted synchronized fabric reset, and the response register resets to 1,
+so the AHB port is ready with OKAY from the moment fab_rst_n falls until it takes
+transfers again, as AMBA AHB-Lite, section Reset, asks of a slave. The reset branch of
+``ahb_regs`` takes no address phase, so a transfer that meets the reset is not performed.
+After the reset input rises, the synchronized reset is released at the second rising edge
+of the clock. sd_ready rises at the third edge, and the AHB port takes its first address
+phase at the third edge. Releases 1.0, 1.1, 2.0, 2.1 and 2.2 AND ahb_hreadyout with the
+synchronized reset as well, and the response register resets to 0 there, so their
+ahb_hreadyout is 0 through a fabric reset and rises at the third edge.
 
 .. list-table::
    :header-rows: 1
@@ -611,7 +620,7 @@ rising edge of the clock, and sd_ready and ahb_hreadyout rise at the third.
    * - fab_rst_n alone
      - CTRL.ENABLE, REQ, DONE_COUNT, FAIL_COUNT and the AHB state. The synchronizers of
        ACK, IN_USE and the counter requests reset to 1. TABLE and LIMIT are kept.
-     - ahb_hreadyout and ahb_hresp are 0 during the reset. The codeword in decode
+     - ahb_hreadyout is 1 and ahb_hresp 0 during the reset. The codeword in decode
        finishes and its output completes. A loaded codeword stays loaded for the next
        enable, except that a codeword that reaches its start within the few core cycles
        before the core sees REQ fall can still start, and then runs to the end. The core
@@ -688,8 +697,9 @@ Because the fabric's synchronizer and edge history reset to 1, a fabric reset ne
 a count. A request that is high after the reset shows no rising edge, and a request that
 is low only falls. A core reset lowers the request, which the fabric does not count. The
 request rises one core cycle after the status beat transfers, and the fabric samples it
-every 2.5 ns, so a core reset within about 4 core cycles after a status beat can clear it
-unseen, and that codeword may or may not be counted.
+every 2.5 ns, so a core reset can clear it unseen. A codeword whose status beat
+transfers at one of the last four rising edges of core_clk before core_rst_n falls may or
+may not be counted.
 
 Floorplan and clocking
 ======================
@@ -1637,8 +1647,8 @@ and the layout starts from release 2.1's synthesis. The spare cells are a layout
 addition and appear in no RTL. The sign-off configuration is
 ``signoff/ldpc_decoder_spare.toml``, with the locked limits of level
 ``ldpc_decoder_spare``, which are release 2.1's. The layout runs release 2.1's stages
-with ``flow/spare_settings.tcl`` and one more stage, ``flow/spares.tcl``, between global
-placement and the scan stitch.
+with ``flow/spare_settings.tcl`` and ``flow/reset_bounds.tcl`` and one more stage,
+``flow/spares.tcl``, between global placement and the scan stitch.
 
 Island mix
 ----------
@@ -1780,4 +1790,48 @@ release 2.1, and the worst hold path at FF is the scan input of chain 1 into the
 The spare cells take 0.66% of the cell area, and utilization rises from 52.9% to 53.3%,
 of which the spares' own area is 0.26 points and the rest repair on the new placement.
 The SRAM paths, power and IR drop are estimates, as in release 2.1.
+
+Releases 1.2 and 2.3: AHB port ready through a fabric reset
+===========================================================
+
+Releases 1.2 and 2.3 keep the AHB port ready with OKAY through a fabric reset (section
+Resets). Release 1.2 has release 1.1's function with one column unit at 943 ps, laid out
+again in release 1.0's outline and pins, and release 2.3 has release 2.2's function with
+two column units at 833 ps and spare islands, laid out again in release 2.0's outline and
+pins. Each takes its predecessor's place in a chip, and its views must be read again,
+because the layout is new. Releases 1.0, 1.1, 2.0, 2.1 and 2.2 stay as released and
+build from the same checkout.
+
+Sources and constraints
+-----------------------
+
+``ready/rtl.patch`` changes two lines of ``ahb_regs``: the response register resets to 1,
+and ahb_hreadyout is that register ORed with the inverted synchronized reset. It applies
+after the patches of the release that it mends, ``eco/`` for release 1.2 and ``eco/``,
+``dual/`` and ``fast/`` for release 2.3, in copies under ``build/ready/src`` and
+``build/ready_fast/src``, whose design files are ``ready/design.json`` and
+``ready_fast/design.json``. The constraints are those of releases 1.1 and 2.2, and the
+sign-off configurations ``signoff/ldpc_decoder_ready.toml`` and
+``signoff/ldpc_decoder_ready_fast.toml`` take the locked limits of levels
+``ldpc_decoder`` and ``ldpc_decoder_spare``.
+
+Release 1.2 runs release 1.0's stages with its pins placed from release 1.1's hand-off
+LEF (``flow/ready_settings.tcl``), and release 2.3 runs release 2.2's stages with the
+spare step. Both bound the reset-to-output paths in layout with ``flow/reset_bounds.tcl``,
+as release 2.2 does, and ``make reset-output-timing`` times both sides of each reset on
+the final layout (section Reset to output).
+
+Verification
+------------
+
+``ready/tb.patch`` applies after the bench patches of each release. Its fabric reset
+monitor demands ahb_hreadyout 1 and ahb_hresp 0 at every edge in a fabric reset, and at
+every edge outside one with no transfer in its data phase. The bench's master drives IDLE,
+with the block still selected, until the third edge after fab_rst_n rises. The run
+test=fabric_reset then checks a zero-wait OKAY at every edge of a 4-cycle and a 12-cycle
+reset with IDLE transfers addressed to the block, STATUS reads at edges 1 to 4 after the
+release (0, 0, 0x3 and 0x3), a CTRL write at the second edge that is not performed, and
+LIMIT and TABLE writes whose wait state a reset cuts short (OKAY, not performed) or that
+ended before it (performed). The run fails on both copies without ``ready/rtl.patch``, and
+the fault ready_low_in_reset, which puts the AND back, must fail it in the sign-off.
 
