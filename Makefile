@@ -117,6 +117,7 @@ endif
 # the layouts with spare islands, and those whose reset inputs are timed on both sides by the reset check
 SPARE_DERIVATIVES := spare ready_fast
 RESET_TIMED := spare ready ready_fast
+READY_IN_RESET := ready ready_fast
 # the metal-only trial on a copy of release 2.2's final layout, which is not released
 METAL_LAYOUT := build/spare/metal
 ifeq ($(BUILD_DIR),$(METAL_LAYOUT))
@@ -450,7 +451,7 @@ scan-flush: $(SIM_DIR)/cells.v
 	$(call GATE_SIM,scan_flush_tb,$(SIM_DIR)/scan_flush.log,$(SIM_DIR)/cells.v $(GATE_MODELS) $(BUILD_DIR)/final.v tests/scan/scan_flush_tb.sv,+chains=$(SIM_DIR)/chains.txt)
 
 xprop: $(SIM_DIR)/cells.v
-	$(call GATE_SIM,reset_xprop_tb,$(SIM_DIR)/reset_xprop.log,$(SIM_DIR)/cells.v $(GATE_MODELS) $(BUILD_DIR)/final.v tests/xprop/reset_xprop_tb.sv)
+	$(call GATE_SIM,reset_xprop_tb,$(SIM_DIR)/reset_xprop.log,$(SIM_DIR)/cells.v $(GATE_MODELS) $(BUILD_DIR)/final.v tests/xprop/reset_xprop_tb.sv,$(if $(filter $(READY_IN_RESET),$(DERIVATIVE)),+ready_in_reset))
 
 # the layouts that take a released outline are held to its pin places as well
 layout-targets: $(BUILD_DIR)/$(FINAL_STAGE).odb

@@ -62,6 +62,9 @@ module reset_xprop_tb;
   int core_edges = -1;
   int fab_edges = -1;
 
+  // releases 1.2 and 2.3 keep ahb_hreadyout at 1 through a fabric reset
+  bit ready_in_reset = $test$plusargs("ready_in_reset");
+
   task automatic expect_level(string name, logic value, logic expected, int edge_count);
     if (value !== expected) begin
       if (failures < 20) begin
@@ -91,7 +94,7 @@ module reset_xprop_tb;
     #0.1;
     expect_level("sd_ready", sd_ready, 1'b0, -1);
     expect_level("dec_valid", dec_valid, 1'b0, -1);
-    expect_level("ahb_hreadyout", ahb_hreadyout, 1'b0, -1);
+    expect_level("ahb_hreadyout", ahb_hreadyout, ready_in_reset, -1);
     expect_level("ahb_hresp", ahb_hresp, 1'b0, -1);
 
     #(RESET_CYCLES * CORE_PERIOD - 0.1);
@@ -126,10 +129,10 @@ module reset_xprop_tb;
   // fabric outputs
   always @(negedge fab_clk) begin
     if (!fab_rst_n) begin
-      expect_level("ahb_hreadyout", ahb_hreadyout, 1'b0, -1);
+      expect_level("ahb_hreadyout", ahb_hreadyout, ready_in_reset, -1);
       expect_level("ahb_hresp", ahb_hresp, 1'b0, -1);
     end else if (fab_edges >= 0) begin
-      expect_level("ahb_hreadyout", ahb_hreadyout, fab_edges >= 3, fab_edges);
+      expect_level("ahb_hreadyout", ahb_hreadyout, ready_in_reset || fab_edges >= 3, fab_edges);
       expect_level("ahb_hresp", ahb_hresp, 1'b0, fab_edges);
     end
   end
