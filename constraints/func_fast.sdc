@@ -60,8 +60,9 @@ set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock fab_clk 0 [get_ports fab_rst_n]
 
 # each reset is asserted in step with its own clock and released through its two-flop synchronizer, so a one-cycle
-# bound on the wire takes the late side; the hold side is timed by the reset check (make reset-output-timing), which
-# lifts these hold exceptions in a session of its own and launches the reset at the mean clock arrival
+# bound on the wire takes the late side; on releases 1.2, 2.2 and 2.3 the reset check (make reset-output-timing) times
+# the hold side, lifting these hold exceptions in a session of its own with the reset launched at the mean clock
+# arrival, and on releases 1.0, 1.1, 2.0 and 2.1 the hold side is not timed
 set_max_delay 833 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports fab_rst_n]
