@@ -13,9 +13,9 @@ ECO of release 1.1 (section Counter ECO). Rows D1 to D8 are the findings of the 
 reviews of the two-unit derivative, release 2.0 (section Two-unit derivative), and rows
 F1 to F18 those of the two reviews of its speed grade, release 2.1 (section Speed
 grade at 833 ps), and rows P1 to P8 those of the two reviews of release 2.2 with spare
-cells (section Spare cells). Rows H1 to H3 are the faults of the AHB port in a fabric
-reset and of the reset constraints that releases 1.2 and 2.3 mend (section Ready through
-a fabric reset). Every fix is part of the
+cells (section Spare cells). Rows H1 to H7 are the faults of the AHB port in a fabric
+reset and of the reset constraints that releases 1.2 and 2.3 mend, and of the mend itself
+(section Ready through a fabric reset). Every fix is part of the
 ldpc_decoder specification or the ldpc_decoder interface. Bench runs are named by their
 test (test=NAME).
 
@@ -188,12 +188,12 @@ already held, the fix column says so, and the documents now state what it does.
        ahb_hreadyout at their register values until the next edge, so a transfer could
        complete into a domain already in reset.
      - serious
-     - sd_ready, dec_valid and ahb_hresp are ANDed with the synchronized reset, which
-       the synchronizer's clear asserts without waiting for an edge, so they are 0 through
-       the reset. ahb_hreadyout is ORed with the inverted synchronized reset and is 1 with
-       ahb_hresp 0 through a fabric reset, and the port takes no address phase until the
-       third edge after fab_rst_n rises (row H1). sd_ready rises at the third edge after
-       core_rst_n rises.
+     - sd_ready, dec_valid, ahb_hreadyout and ahb_hresp are ANDed with the synchronized
+       reset, which the synchronizer's clear asserts without waiting for an edge, so they
+       are 0 through the reset, and sd_ready and ahb_hreadyout rise at the third edge after
+       the reset input rises. From releases 1.2 and 2.3, ahb_hreadyout is ORed with the
+       inverted synchronized reset instead and is 1 with ahb_hresp 0 through a fabric
+       reset, and the port takes no address phase until the third edge (row H1).
      - test=core_reset and test=fabric_reset, with an access in the first cycle after
        each reset
    * - F3
@@ -824,9 +824,11 @@ added clock sinks, the congestion headroom or the metal-only procedure.
 Ready through a fabric reset
 ============================
 
-Releases 1.2 and 2.3 are releases 1.1 and 2.2 with the AHB port ready through a fabric
-reset, laid out again in their outlines and pins, with the hold side of both reset inputs
-timed. Rows H1 to H3 are the faults that they mend.
+Releases 1.2 and 2.3 have the functions of releases 1.1 and 2.2 with the AHB port ready
+through a fabric reset, laid out again in their outlines and pins, with the hold side of
+both reset inputs timed. Rows H1 to H3 are the faults that they mend. A review of the
+change, which worked transfers cut by a reset through the patched RTL and checked the
+bench, the reset checks and the documents against it, gave rows H4 to H7.
 
 .. list-table::
    :header-rows: 1
@@ -849,8 +851,8 @@ timed. Rows H1 to H3 are the faults that they mend.
        synchronized reset (``ready/rtl.patch``), so the port answers every cycle of the
        reset with a zero-wait OKAY. ahb_hresp stays ANDed with the reset. Releases 1.0,
        1.1, 2.0, 2.1 and 2.2 keep the fault.
-     - test=ready_reset, at the minimum reset length and a longer one, which fails on the
-       copy without the mend and on the fault ready_low_in_reset
+     - test=fabric_reset, with resets of the minimum length and a longer one, which fails
+       on the copy without the mend and on the fault ready_low_in_reset
    * - H2
      - With the port ready through the reset, a master that addresses the block at the
        first or second edge after fab_rst_n rises gets OKAY for a transfer that is not
@@ -858,7 +860,7 @@ timed. Rows H1 to H3 are the faults that they mend.
      - minor
      - The interface names the third edge after fab_rst_n rises as the first at which the
        block takes an address phase, and states that an earlier one is ignored.
-     - test=ready_reset, whose address phase one edge earlier is ignored
+     - test=fabric_reset, whose address phases at the first and second edges are ignored
    * - H3
      - The functional constraints take the hold check off both reset inputs, and the
        sign-off configurations give the reset crossings the reason that the resets assert
@@ -873,3 +875,40 @@ timed. Rows H1 to H3 are the faults that they mend.
        1.0, 1.1, 2.0 and 2.1 are not laid out again, and their hold side stays untimed.
      - ``make reset-output-timing`` on releases 1.2 and 2.3, seen to fail on the first
        layout of release 1.2 and on the faults loaded_reset_net and raw_reset_register
+   * - H4
+     - A read of an unmapped address gets the first cycle of its ERROR at edge n + 1, and
+       fab_rst_n falls just after that edge. With ahb_hresp ANDed with the synchronized
+       reset, edge n + 2 shows ahb_hreadyout 1 and ahb_hresp 0, an OKAY after a first
+       ERROR cycle, which AMBA AHB-Lite does not allow.
+     - serious
+     - ahb_hresp is the error register ANDed with the synchronized reset ORed with the
+       response register, so an ERROR in its second cycle completes, and one in its first
+       cycle becomes a zero-wait OKAY.
+     - test=fabric_reset, with the reset in each cycle of an ERROR, which fails on the first
+       patch without this term
+   * - H5
+     - The reset X check still demanded ahb_hreadyout 0 through the reset, so it failed on
+       both new layouts, and the fault reset_cut, which that check must catch, proved
+       nothing there.
+     - serious
+     - The check takes the level from ``+ready_in_reset``, which make passes for releases
+       1.2 and 2.3.
+     - ``make xprop``, seen to fail with ``+ready_in_reset`` on release 2.2's netlist
+   * - H6
+     - A release of fab_rst_n close to an edge is caught by the synchronizer one edge later,
+       so the first address phase taken moves from the third to the fourth edge, and a
+       master that starts at the third gets OKAY for a transfer that is not performed. The
+       released port hid this by holding ahb_hreadyout low.
+     - serious
+     - The interface and the integration notes give the third edge for a release in step
+       with fab_clk and the fourth for any other, and tell the master to keep the bus IDLE
+       until then, and software to poll STATUS before a LIMIT or TABLE write.
+     - Argued from the synchronizer. The bench releases in step and sees the third edge.
+   * - H7
+     - The documents said that a read cut short by the reset returns 0, where the read
+       data register returns the value of the read's address phase, and stated the new
+       level of ahb_hreadyout in the Ports table, in row F2 and in the constraints'
+       comment without naming the releases that have it.
+     - minor
+     - The documents and the comment name the releases and give the read's value.
+     - Reading of the changed sections

@@ -322,16 +322,18 @@ reset at the second rising edge of its clock. sd_ready rises at the third edge a
 first beat can transfer at the fourth. sd_ready and dec_valid are 0 from the moment
 core_rst_n falls, because each is gated by the core's synchronized reset.
 
-ahb_hreadyout is 1 and ahb_hresp 0 from the moment fab_rst_n falls, so a bus multiplexer
-that still selects the block sees a zero-wait OKAY in every cycle of a fabric reset, as
-AMBA AHB-Lite, section Reset, asks. A data phase that the reset cuts short ends with OKAY
-and is not performed, except a LIMIT or TABLE write whose wait state had already ended.
-A master may address the block again from the third rising edge of fab_clk after
-fab_rst_n rises, and an address phase before that edge is ignored. In releases 1.0, 1.1,
-2.0, 2.1 and 2.2, ahb_hreadyout is instead 0 from the fall of fab_rst_n until the third
-edge after it rises, so a fabric reset there stalls a bus whose multiplexer still selects
-the block. The four outputs sd_ready, dec_valid, ahb_hreadyout and ahb_hresp have a path
-from their reset pin.
+ahb_hreadyout is 1 from the moment fab_rst_n falls, so a bus multiplexer that still
+selects the block sees a zero-wait OKAY in every cycle of a fabric reset, as AMBA
+AHB-Lite, section Reset, asks. ahb_hresp is 0 through the reset, except that an ERROR
+already in its second cycle completes. A write whose data phase the reset cuts short is
+not performed, except a LIMIT or TABLE write whose wait state had already ended. A master
+may address the block again from the third rising edge of fab_clk after fab_rst_n rises
+if the top releases fab_rst_n in step with fab_clk, as it asserts it, and from the fourth
+otherwise. An address phase before that edge may be ignored with a zero-wait OKAY. In
+releases 1.0, 1.1, 2.0, 2.1 and 2.2, ahb_hreadyout is instead 0 from the fall of fab_rst_n
+until the third edge after it rises, so a fabric reset there stalls a bus whose
+multiplexer still selects the block. The four outputs sd_ready, dec_valid, ahb_hreadyout
+and ahb_hresp have a path from their reset pin.
 
 .. list-table::
    :header-rows: 1

@@ -127,7 +127,8 @@ The module is ``ldpc_decoder``. It is built with one column unit (``COLUMN_UNITS
      - out
      - 1
      - fab
-     - Slave ready. 1 while the fabric domain is in reset.
+     - Slave ready. 1 while the fabric domain is in reset (0 in releases 1.0, 1.1, 2.0,
+       2.1 and 2.2).
    * - ahb_hresp
      - out
      - 1
@@ -502,18 +503,24 @@ edge, so they are 0 at the first rising edge at which the core domain is in rese
 sd_ready rises at the third edge after core_rst_n rises, and the first beat can transfer
 at the fourth.
 
-ahb_hreadyout is 1 and ahb_hresp 0 from the moment fab_rst_n falls, so the port answers
-with a zero-wait OKAY in every cycle of a fabric reset, as AMBA AHB-Lite (section Reset)
-asks of a slave, and a bus that still selects the block is not held. A data phase that
-the reset cuts short ends with OKAY and is not performed, and a read returns 0. A LIMIT
-or TABLE write whose wait state ended before the reset fell stays performed. The first
-address phase that the block takes is at the third rising edge of fab_clk after fab_rst_n
-rises. An address phase at an earlier edge, during the reset or after it, is ignored, and
-its data phase ends with OKAY.
+ahb_hreadyout is 1 from the moment fab_rst_n falls, so the port answers with a zero-wait
+OKAY in every cycle of a fabric reset, as AMBA AHB-Lite (section Reset) asks of a slave,
+and a bus that still selects the block is not held. A transfer whose data phase the reset
+cuts short ends at once. A read returns the register as it stood in its address phase. A
+write is not performed, except a LIMIT or TABLE write whose wait state ended before the
+reset fell. An ERROR response in its second cycle completes, and one in its first cycle
+becomes a zero-wait OKAY. ahb_hresp is otherwise 0 through the reset.
+
+The block takes every address phase from the third rising edge of fab_clk after fab_rst_n
+rises if the release is in step with fab_clk, as the assertion is, and from the fourth if
+it rises at another point of the cycle, because the synchronizer then catches it at the
+first or the second edge. A master keeps the bus IDLE, or the block deselected, until
+that edge. An address phase before it, in the reset or after it, may be ignored, and then
+its data phase ends with OKAY and read data 0 and nothing is performed.
 
 In releases 1.0, 1.1, 2.0, 2.1 and 2.2, ahb_hreadyout is instead 0 from the moment
-fab_rst_n falls until the third edge after it rises, and the first address phase is taken
-at the fourth edge, where a LIMIT or TABLE write is accepted if the core is idle.
+fab_rst_n falls until the block takes transfers again, so no address phase is lost, and a
+fabric reset that cuts an ERROR short ends it with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -549,11 +556,13 @@ core cycles and 8 fabric cycles or more after its status beat shows it, in the c
 after a SAMPLE write between them, in the samples. No reset ever adds a count.
 
 The first transfer after a reset is handled normally. After a fabric reset, a STATUS read
-whose address phase is at the third edge returns 0x3. A LIMIT or TABLE write at that edge
+in the first address phase that the block takes returns 0x3. A LIMIT or TABLE write there
 gets ERROR, because its wait state ends while the synchronizers still hold their reset
-values and WRITABLE is 0. One at the fourth edge or later is judged when the
-synchronizers show the core, and it is accepted if the core is idle. After a core reset,
-the first beat accepted is beat 0 of a codeword.
+values and WRITABLE is 0, so software polls STATUS until WRITABLE is 1, as at power-up.
+A later one is judged when the synchronizers show the core, and it is accepted if the core
+is idle. In releases 1.0, 1.1, 2.0, 2.1 and 2.2, whose first address phase comes one edge
+later, a LIMIT or TABLE write there is judged in that way. After a core reset, the first
+beat accepted is beat 0 of a codeword.
 
 If a reset is asserted out of step with its clock, at any other point of the cycle, the
 outside can't count on the outcome at the first rising edge after it falls. A beat offered
@@ -562,4 +571,5 @@ be seen by the receiver or not, an AHB address or data phase that ends at that e
 may not take effect, and a LIMIT or TABLE write whose wait state ends at that edge can
 leave any value in the register, so software writes LIMIT and TABLE again after such a
 reset. Transfers at earlier edges are not affected. The release of a reset needs no such
-alignment.
+alignment, but a release of fab_rst_n out of step moves the first address phase that the
+block takes by up to one edge (see above).

@@ -587,19 +587,21 @@ least 4 cycles of its own clock, with both clocks running. The clear needs one e
 synchronized reset, and the minimum leaves margin for an assertion that falls close to an
 edge. Verification applies each reset at exactly this length, alone and together.
 
-Four port outputs do not wait for an edge. sd_ready, dec_valid and ahb_hresp are
-register outputs ANDed with the synchronized reset of their domain, so they fall as soon
-as the reset input falls. Without the gate they would keep their value until the next
-edge, and a beat could complete into a core domain already in reset, or an ERROR could
-be given for a transfer that the reset cuts short. ahb_hreadyout is the response register
-ORed with the inverted synchronized fabric reset, and the response register resets to 1,
-so the AHB port is ready with OKAY from the moment fab_rst_n falls until it takes
-transfers again, as AMBA AHB-Lite, section Reset, asks of a slave. The reset branch of
-``ahb_regs`` takes no address phase, so a transfer that meets the reset is not performed.
-After the reset input rises, the synchronized reset is released at the second rising edge
-of the clock. sd_ready rises at the third edge, and the AHB port takes its first address
-phase at the third edge. Releases 1.0, 1.1, 2.0, 2.1 and 2.2 AND ahb_hreadyout with the
-synchronized reset as well, and the response register resets to 0 there, so their
+Four port outputs do not wait for an edge. sd_ready and dec_valid are register outputs
+ANDed with the core's synchronized reset, so they fall as soon as core_rst_n falls.
+Without the gate they would keep their value until the next edge, and a beat could
+complete into a core domain already in reset. ahb_hreadyout is the response register ORed
+with the inverted synchronized fabric reset, and the response register resets to 1, so the
+AHB port is ready with OKAY from the moment fab_rst_n falls until it takes transfers
+again, as AMBA AHB-Lite, section Reset, asks of a slave. The reset branch of ``ahb_regs``
+takes no address phase, so a write that meets the reset is not performed. ahb_hresp is the
+error register ANDed with the synchronized reset ORed with the response register, so that
+an ERROR in its first cycle becomes a zero-wait OKAY and one already in its second cycle,
+with the response register at 1, completes. After the reset input rises, the synchronized
+reset is released at the second rising edge of the clock, or at the third if the release
+falls close to the first. sd_ready rises, and the AHB port takes its first address phase,
+one edge later. Releases 1.0, 1.1, 2.0, 2.1 and 2.2 AND ahb_hreadyout and ahb_hresp with
+the synchronized reset alone, and the response register resets to 0 there, so their
 ahb_hreadyout is 0 through a fabric reset and rises at the third edge.
 
 .. list-table::
@@ -1805,8 +1807,9 @@ build from the same checkout.
 Sources and constraints
 -----------------------
 
-``ready/rtl.patch`` changes two lines of ``ahb_regs``: the response register resets to 1,
-and ahb_hreadyout is that register ORed with the inverted synchronized reset. It applies
+``ready/rtl.patch`` changes three lines of ``ahb_regs``: the response register resets to
+1, ahb_hreadyout is that register ORed with the inverted synchronized reset, and ahb_hresp
+keeps an ERROR in its second cycle through the reset. It applies
 after the patches of the release that it mends, ``eco/`` for release 1.2 and ``eco/``,
 ``dual/`` and ``fast/`` for release 2.3, in copies under ``build/ready/src`` and
 ``build/ready_fast/src``, whose design files are ``ready/design.json`` and
@@ -1830,8 +1833,13 @@ every edge outside one with no transfer in its data phase. The bench's master dr
 with the block still selected, until the third edge after fab_rst_n rises. The run
 test=fabric_reset then checks a zero-wait OKAY at every edge of a 4-cycle and a 12-cycle
 reset with IDLE transfers addressed to the block, STATUS reads at edges 1 to 4 after the
-release (0, 0, 0x3 and 0x3), a CTRL write at the second edge that is not performed, and
+release (0, 0, 0x3 and 0x3), a CTRL write at the second edge that is not performed,
 LIMIT and TABLE writes whose wait state a reset cuts short (OKAY, not performed) or that
-ended before it (performed). The run fails on both copies without ``ready/rtl.patch``, and
-the fault ready_low_in_reset, which puts the AND back, must fail it in the sign-off.
+ended before it (performed), and an ERROR cut in its first cycle (OKAY) and in its second
+(ERROR completes). The run fails on both copies without ``ready/rtl.patch``, and the fault
+ready_low_in_reset, which puts the AND back, must fail it in the sign-off. The reset X
+check of the final netlist (``make xprop``) takes ``+ready_in_reset`` for these releases
+and then demands ahb_hreadyout 1 through the reset. The bench releases fab_rst_n in step,
+so it does not show the fourth edge of a release out of step, which follows from the
+synchronizer.
 
