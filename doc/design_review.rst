@@ -883,7 +883,9 @@ bench, the reset checks and the documents against it, gave rows H4 to H7.
      - serious
      - ahb_hresp is the error register ANDed with the synchronized reset ORed with the
        response register, so an ERROR in its second cycle completes, and one in its first
-       cycle becomes a zero-wait OKAY.
+       cycle becomes a zero-wait OKAY. At power-up, with both registers unknown, ahb_hresp
+       then takes its reset level at the first fabric edge of the reset, while the masters
+       are in reset too.
      - test=fabric_reset, with the reset in each cycle of an ERROR, which fails on the first
        patch without this term
    * - H5
@@ -892,7 +894,8 @@ bench, the reset checks and the documents against it, gave rows H4 to H7.
        nothing there.
      - serious
      - The check takes the level from ``+ready_in_reset``, which make passes for releases
-       1.2 and 2.3.
+       1.2 and 2.3, and then judges ahb_hresp from the first fabric edge of the reset, as
+       row H4 leaves it unknown before that edge at power-up.
      - ``make xprop``, seen to fail with ``+ready_in_reset`` on release 2.2's netlist
    * - H6
      - A release of fab_rst_n close to an edge is caught by the synchronizer one edge later,

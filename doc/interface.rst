@@ -509,7 +509,8 @@ and a bus that still selects the block is not held. A transfer whose data phase 
 cuts short ends at once. A read returns the register as it stood in its address phase. A
 write is not performed, except a LIMIT or TABLE write whose wait state ended before the
 reset fell. An ERROR response in its second cycle completes, and one in its first cycle
-becomes a zero-wait OKAY. ahb_hresp is otherwise 0 through the reset.
+becomes a zero-wait OKAY. ahb_hresp is otherwise 0 through the reset, at power-up from
+the reset's first fabric edge on, since its registers are unknown before it.
 
 The block takes every address phase from the third rising edge of fab_clk after fab_rst_n
 rises if the release is in step with fab_clk, as the assertion is, and from the fourth if

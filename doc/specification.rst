@@ -597,11 +597,13 @@ again, as AMBA AHB-Lite, section Reset, asks of a slave. The reset branch of ``a
 takes no address phase, so a write that meets the reset is not performed. ahb_hresp is the
 error register ANDed with the synchronized reset ORed with the response register, so that
 an ERROR in its first cycle becomes a zero-wait OKAY and one already in its second cycle,
-with the response register at 1, completes. After the reset input rises, the synchronized
-reset is released at the second rising edge of the clock, or at the third if the release
-falls close to the first. sd_ready rises, and the AHB port takes its first address phase,
-one edge later. Releases 1.0, 1.1, 2.0, 2.1 and 2.2 AND ahb_hreadyout and ahb_hresp with
-the synchronized reset alone, and the response register resets to 0 there, so their
+with the response register at 1, completes. At power-up, with both registers unknown,
+ahb_hresp therefore takes its reset level only at the first fabric edge of the reset,
+while ahb_hreadyout is 1 at once. After the reset input rises, the synchronized reset is
+released at the second rising edge of the clock, or at the third if the release falls
+close to the first. sd_ready rises, and the AHB port takes its first address phase, one
+edge later. Releases 1.0, 1.1, 2.0, 2.1 and 2.2 AND ahb_hreadyout and ahb_hresp with the
+synchronized reset alone, and the response register resets to 0 there, so their
 ahb_hreadyout is 0 through a fabric reset and rises at the third edge.
 
 .. list-table::
@@ -1839,7 +1841,8 @@ ended before it (performed), and an ERROR cut in its first cycle (OKAY) and in i
 (ERROR completes). The run fails on both copies without ``ready/rtl.patch``, and the fault
 ready_low_in_reset, which puts the AND back, must fail it in the sign-off. The reset X
 check of the final netlist (``make xprop``) takes ``+ready_in_reset`` for these releases
-and then demands ahb_hreadyout 1 through the reset. The bench releases fab_rst_n in step,
+and then demands ahb_hreadyout 1 through the reset, and ahb_hresp 0 from the first fabric
+edge of the reset on. The bench releases fab_rst_n in step,
 so it does not show the fourth edge of a release out of step, which follows from the
 synchronizer.
 

@@ -62,8 +62,14 @@ module reset_xprop_tb;
   int core_edges = -1;
   int fab_edges = -1;
 
-  // releases 1.2 and 2.3 keep ahb_hreadyout at 1 through a fabric reset
+  // releases 1.2 and 2.3 keep ahb_hreadyout at 1 through a fabric reset, and their ahb_hresp, which
+  // completes an ERROR in its second cycle, takes its reset level at the first fabric edge of the reset
   bit ready_in_reset = $test$plusargs("ready_in_reset");
+  bit fab_reset_edge_seen = 1'b0;
+
+  always @(posedge fab_clk) begin
+    if (!fab_rst_n) fab_reset_edge_seen = 1'b1;
+  end
 
   task automatic expect_level(string name, logic value, logic expected, int edge_count);
     if (value !== expected) begin
@@ -95,7 +101,7 @@ module reset_xprop_tb;
     expect_level("sd_ready", sd_ready, 1'b0, -1);
     expect_level("dec_valid", dec_valid, 1'b0, -1);
     expect_level("ahb_hreadyout", ahb_hreadyout, ready_in_reset, -1);
-    expect_level("ahb_hresp", ahb_hresp, 1'b0, -1);
+    if (!ready_in_reset) expect_level("ahb_hresp", ahb_hresp, 1'b0, -1);
 
     #(RESET_CYCLES * CORE_PERIOD - 0.1);
     core_rst_n = 1'b1;
@@ -130,7 +136,7 @@ module reset_xprop_tb;
   always @(negedge fab_clk) begin
     if (!fab_rst_n) begin
       expect_level("ahb_hreadyout", ahb_hreadyout, ready_in_reset, -1);
-      expect_level("ahb_hresp", ahb_hresp, 1'b0, -1);
+      if (!ready_in_reset || fab_reset_edge_seen) expect_level("ahb_hresp", ahb_hresp, 1'b0, -1);
     end else if (fab_edges >= 0) begin
       expect_level("ahb_hreadyout", ahb_hreadyout, ready_in_reset || fab_edges >= 3, fab_edges);
       expect_level("ahb_hresp", ahb_hresp, 1'b0, fab_edges);
