@@ -25,6 +25,9 @@ set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_tie_high TIEHIx1_ASAP7_75t_L
 set spare_island_width 6.0
 
+# fabric flops that the fabric region must hold at least, as the spare check asks
+set spare_fab_flops 8
+
 # units whose register region must hold an island
 set spare_min_unit_registers 50
 set spare_unit_quantile 0.1

@@ -169,6 +169,14 @@ for {set i [index_x [lindex $fab_box 0]]} {$i <= [index_x [lindex $fab_box 2]]} 
   }
 }
 
+# a small fabric region holds too few lattice places, so more fabric islands go to the free places nearest its center
+set fab_center_x [expr {([lindex $fab_box 0] + [lindex $fab_box 2]) / 2}]
+set fab_center_y [expr {([lindex $fab_box 1] + [lindex $fab_box 3]) / 2}]
+while {[llength [lsearch -all -glob [dict keys $islands] spare_fab_*]] * $spare_flop_count < $spare_fab_flops} {
+  lassign [nearest_free $fab_center_x $fab_center_y] x y
+  puts [format "spares: %s added for the fabric flops" [add_island fab $x $y "fabric flops"]]
+}
+
 # macro channels
 # the gap between two facing macros over their common height, with islands spread along it where the grid put none;
 # macros closer than two halos and an island, as between bank pairs, have no rows between them
