@@ -25,7 +25,7 @@ set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_tie_high TIEHIx1_ASAP7_75t_L
 set spare_island_width 6.0
 
-# fabric flops that the fabric region must hold at least, as the spare check asks
+# fabric flops that the fabric islands must hold at least, as the spare check asks
 set spare_fab_flops 8
 
 # units whose register region must hold an island

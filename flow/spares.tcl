@@ -169,12 +169,14 @@ for {set i [index_x [lindex $fab_box 0]]} {$i <= [index_x [lindex $fab_box 2]]} 
   }
 }
 
-# a small fabric region holds too few lattice places, so more fabric islands go to the free places nearest its center
-set fab_center_x [expr {([lindex $fab_box 0] + [lindex $fab_box 2]) / 2}]
-set fab_center_y [expr {([lindex $fab_box 1] + [lindex $fab_box 3]) / 2}]
-while {[llength [lsearch -all -glob [dict keys $islands] spare_fab_*]] * $spare_flop_count < $spare_fab_flops} {
-  lassign [nearest_free $fab_center_x $fab_center_y] x y
-  puts [format "spares: %s added for the fabric flops" [add_island fab $x $y "fabric flops"]]
+# a small fabric region holds too few free places between the grid's own, so its islands then carry more flops each
+set fab_islands [llength [lsearch -all -glob [dict keys $islands] spare_fab_*]]
+if {!$fab_islands} {
+  error "spares: no free place in the fabric region for a fabric island"
+}
+set fab_flop_count [expr {max($spare_flop_count, ($spare_fab_flops + $fab_islands - 1) / $fab_islands)}]
+if {$fab_flop_count > $spare_flop_count} {
+  puts "spares: $fab_islands fabric islands, so $fab_flop_count flops in each"
 }
 
 # macro channels
@@ -290,7 +292,7 @@ dict for {name island} $islands {
     $gate setDoNotTouch 1
     lappend cells $gate
   }
-  for {set k 0} {$k < $spare_flop_count} {incr k} {
+  for {set k 0} {$k < ($domain eq "fab" ? $fab_flop_count : $spare_flop_count)} {incr k} {
     set flop [odb::dbInst_create $block [$db findMaster $spare_flop_master] ${name}_flop$k]
     [$flop findITerm D] connect $low_net
     [$flop findITerm CLK] connect [dict get $clock_nets $domain]
@@ -326,6 +328,6 @@ set core_count [llength [lsearch -all -glob [dict keys $islands] spare_core_*]]
 set fab_count [llength [lsearch -all -glob [dict keys $islands] spare_fab_*]]
 puts [format "spares: %d islands (%d core, %d fabric), %d cells, %.1f um2, %d core and %d fabric flops" \
   [dict size $islands] $core_count $fab_count $spare_cells $spare_area \
-  [expr {$core_count * $spare_flop_count}] [expr {$fab_count * $spare_flop_count}]]
+  [expr {$core_count * $spare_flop_count}] [expr {$fab_count * $fab_flop_count}]]
 
 save_stage 6_spares
