@@ -66,6 +66,40 @@ ldpc_decoder_fast,setup_slack_ns,0.021927
 ldpc_decoder_fast,synth_cells,74983
 ldpc_decoder_fast,timed_endpoints,84970
 ldpc_decoder_fast,wire_length_um,410872
+ldpc_decoder_ready,bench_column_units,1
+ldpc_decoder_ready,bench_iteration_cycles,2304
+ldpc_decoder_ready,cell_area_um2,11088.9
+ldpc_decoder_ready,core_area_um2,29658.4
+ldpc_decoder_ready,die_area_um2,30417.6
+ldpc_decoder_ready,excepted_endpoints,304
+ldpc_decoder_ready,exceptions,17
+ldpc_decoder_ready,hold_slack_ns,0.00324
+ldpc_decoder_ready,iteration_unit_cycles,2304
+ldpc_decoder_ready,max_delays_ns,13.443
+ldpc_decoder_ready,period_ns,0.943
+ldpc_decoder_ready,power_mw,94.2488
+ldpc_decoder_ready,setup_slack_ns,0.051836
+ldpc_decoder_ready,synth_cells,59104
+ldpc_decoder_ready,timed_endpoints,76970
+ldpc_decoder_ready,wire_length_um,335754
+ldpc_decoder_ready_fast,bench_column_units,2
+ldpc_decoder_ready_fast,bench_iteration_cycles,1152
+ldpc_decoder_ready_fast,cell_area_um2,13410.1
+ldpc_decoder_ready_fast,column_units,2
+ldpc_decoder_ready_fast,core_area_um2,33987.1
+ldpc_decoder_ready_fast,die_area_um2,34799.5
+ldpc_decoder_ready_fast,excepted_endpoints,304
+ldpc_decoder_ready_fast,exceptions,17
+ldpc_decoder_ready_fast,hold_slack_ns,0.005311
+ldpc_decoder_ready_fast,iteration_cycles,1152
+ldpc_decoder_ready_fast,iteration_ns,959.616
+ldpc_decoder_ready_fast,max_delays_ns,13.333
+ldpc_decoder_ready_fast,period_ns,0.833
+ldpc_decoder_ready_fast,power_mw,118.793
+ldpc_decoder_ready_fast,setup_slack_ns,0.005176
+ldpc_decoder_ready_fast,synth_cells,74836
+ldpc_decoder_ready_fast,timed_endpoints,85180
+ldpc_decoder_ready_fast,wire_length_um,409174
 ldpc_decoder_spare,bench_column_units,2
 ldpc_decoder_spare,bench_iteration_cycles,1152
 ldpc_decoder_spare,cell_area_um2,13444.6

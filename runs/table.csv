@@ -65,3 +65,11 @@ spare_signoff_1,full sign-off,13.7,0.0,,4.4,0,0,13445,53.3,0.0,spare_signoff_1.r
 metal_trial,metal-only change,,,,,,0,,,0.0,metal_trial.rst
 spare_drc_draws,drc draws,,,,,,0,,,0.0,spare_drc_draws.rst
 release_2_2,release sign-off,13.7,0.0,,4.4,0,0,13445,53.3,0.0,release_2_2.rst
+ready_1_2_first,finish (router),61.9,,,7.1,0,,,,0.0,ready_layouts.rst
+ready_1_2_bounds,finish (router),60.3,,,6.3,0,,,,0.0,ready_layouts.rst
+ready_1_2_error_term,finish (router),72.6,,,4.6,0,,,,0.0,ready_layouts.rst
+ready_1_2_keepout,finish (router),40.3,,,5.4,0,,,,0.0,ready_layouts.rst
+ready_2_3_first,finish (router),13.1,,,6.5,0,,,,0.0,ready_layouts.rst
+ready_2_3_error_term,finish (router),19.9,,,5.1,0,,,,0.0,ready_layouts.rst
+ready_2_3_fabric_flops,finish (router),9.5,,,5.3,0,,,,0.0,ready_layouts.rst
+ready_signoff_1,full sign-off,51.8,0.0,,3.2,0,0,11089,53.6,0.0,ready_signoff_1.rst
