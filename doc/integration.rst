@@ -3,12 +3,13 @@ ldpc_decoder integration notes
 ==============================
 
 ldpc_decoder is delivered as a flat ASAP7 hard macro with ten SRAM macros inside it. The
-controller places four instances, and each one is a self-contained block with its own
-core and fabric clocks and resets. Releases 1.0 and 1.1 have one column unit, so an
-iteration takes 2,304 core cycles. Release 2.0 has two, and an iteration takes 1,152
-cycles. Release 2.1 is release 2.0 at 1.2 GHz, and release 2.2 is release 2.1 with spare
-cells for metal-only changes. The function and ports are specified in the ldpc_decoder specification and the
-ldpc_decoder interface.
+controller places four instances, and each one is a self-contained block with its own core
+and fabric clocks and resets. Releases 1.0 and 1.1 have one column unit, so an iteration
+takes 2,304 core cycles. Release 2.0 has two, and an iteration takes 1,152 cycles. Release
+2.1 is release 2.0 at 1.2 GHz, release 2.2 is release 2.1 with spare cells for metal-only
+changes, and releases 1.2 and 2.3 are releases 1.1 and 2.2 laid out again with the AHB
+port ready through a fabric reset. The function and ports are specified in the
+ldpc_decoder specification and the ldpc_decoder interface.
 
 The layout figures below come from the released layout and name the run that measured
 them. The pin, outline and port timing tables are generated from that layout by the
@@ -178,6 +179,40 @@ cannot share a chip with release 1.x.
 The port timing of release 2.1 (``make timing-table BUILD_DIR=build/fast/layout``):
 
 .. include:: port_timing_2.1.rst
+
+Releases 1.2 and 2.3
+====================
+
+Releases 1.2 and 2.3 keep the AHB port ready with OKAY through a fabric reset (section
+Resets). Release 1.2 takes release 1.1's place in a chip, with release 1.0's outline,
+pins, pin layers and shapes, and release 2.3 takes release 2.2's, with release 2.0's, and
+keeps release 2.2's spare islands and metal-only procedure. Each is a new layout under the
+same cell name, so a top closed against the release it replaces must be timed again with
+its views, and its hold on the port paths checked at FF.
+
+- The views are committed in ``views/1.2/`` and ``views/2.3/`` and built by ``make views
+  BUILD_DIR=build/ready/layout`` and ``make views BUILD_DIR=build/ready_fast/layout``. The
+  SPEF is sign-off's extraction.
+- The pins are those of the release 1.x and release 2.0 tables above, and the layout
+  targets check holds each layout to its table.
+- A master must keep the bus IDLE, or the block deselected, until the third rising edge of
+  fab_clk after fab_rst_n rises, or the fourth if the top releases fab_rst_n out of step,
+  and software polls STATUS until WRITABLE is 1 before it writes LIMIT or TABLE.
+- Release 1.2: core_clk insertion delay 216 ps at SS (sign-off's mean, run
+  ready_signoff_1), about 94 mW at the workload's activity and a static drop of 0.78% on
+  VDD (estimates). The worst hold of a port path at FF is +4.2 ps, on the ``sd_`` inputs.
+- Release 2.3: core_clk insertion delay 226 ps at SS (run ready_fast_signoff_1), about
+  119 mW and a static drop of 1.00% on VDD (estimates). The ``sd_`` inputs keep 5.2 ps of
+  setup slack at SS within their 425 ps budget. Its 51 spare islands hold 717 cells, and
+  the three fabric islands carry three flops each.
+
+The port timing of release 1.2 (``make timing-table BUILD_DIR=build/ready/layout``):
+
+.. include:: port_timing_1.2.rst
+
+The port timing of release 2.3 (``make timing-table BUILD_DIR=build/ready_fast/layout``):
+
+.. include:: port_timing_2.3.rst
 
 Hand-off views
 ==============
@@ -393,12 +428,17 @@ ahb_hresp       fab_rst_n   534.1         265.4         1,220
 
 The figures are release 2.2's (run reset_output), with an input delay of 0 ps. Release
 2.1 reads 308.1 and 332.5 ps at SS on sd_ready and dec_valid, within the same bounds.
+Release 1.2 reads 301.7 and 293.8 ps against 488 ps (run ready_signoff_1), and release
+2.3 259.8 and 261.5 ps against 378 ps (run ready_fast_signoff_1).
 
 The same check times the assertion's early side. With the reset launched at the
 constraints' input delay from the mean clock arrival, every hold check that it reaches
 is met: in release 2.2 the worst is +21.5 ps at FF, at the second flop of the core
 synchronizer, and +69.1 ps at a register outside the synchronizers (run reset_output).
-No register of the block takes an asserted reset at the edge that launched it.
+Release 1.2 reads +24.5 ps and release 2.3 +18.6 ps, each at the second flop of a
+synchronizer. No register of these layouts takes an asserted reset at the edge that
+launched it. The layouts of releases 1.0, 1.1, 2.0 and 2.1 were not laid out again, and
+their early side is not timed.
 
 Scan
 ====

@@ -537,15 +537,16 @@ fabric reset that cuts an ERROR short ends it with OKAY.
        added. CTRL, LIMIT and TABLE are unchanged, so with ENABLE at 1 the core
        acknowledges again and decodes the next complete codeword.
    * - fab_rst_n alone
-     - ahb_hreadyout is 1 and ahb_hresp is 0 until the block takes transfers again. A
-       transfer whose data phase falls in the reset is not performed, except a LIMIT or
-       TABLE write whose wait state ended before the reset, which was performed. CTRL, the
-       request, both counters and both samples clear, and STATUS reads 0x3 as described
-       above. LIMIT and TABLE are kept. The codeword in decode finishes and its output
-       completes. A loaded codeword stays loaded, except that a codeword that reaches its
-       start within the few core cycles before the core sees the request fall (about one
-       fabric cycle and three core cycles after fab_rst_n falls) may still start, and then
-       runs to the end. The core then reports idle.
+     - ahb_hreadyout is 1 until the block takes transfers again, and ahb_hresp 0 but in
+       the second cycle of an ERROR that the reset meets. A transfer whose data phase
+       falls in the reset is not performed, except a LIMIT or TABLE write whose wait state
+       ended before the reset, which was performed. CTRL, the request, both counters and
+       both samples clear, and STATUS reads 0x3 as described above. LIMIT and TABLE are
+       kept. The codeword in decode finishes and its output completes. A loaded codeword
+       stays loaded, except that a codeword that reaches its start within the few core
+       cycles before the core sees the request fall (about one fabric cycle and three core
+       cycles after fab_rst_n falls) may still start, and then runs to the end. The core
+       then reports idle.
    * - Both
      - As both rows above. No codeword survives.
 

@@ -2,6 +2,108 @@
 ldpc_decoder release notes
 ===========================
 
+Release 2.3
+===========
+
+Release 2.3 has release 2.2's function with two column units at 833 ps, its spare
+islands, and the AHB port ready with OKAY through a fabric reset, as AMBA AHB-Lite,
+section Reset, asks (design review, rows H1 to H7). It is laid out again from its own
+synthesis in release 2.0's outline and pins, and it takes release 2.2's place in a chip,
+with its own views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Configuration
+     - Release 2.1's copy of the sources with ``ready/rtl.patch`` and ``ready/tb.patch``,
+       synthesized at 833 ps and laid out by release 2.2's stages. 1,152 core cycles an
+       iteration, 959.6 ns
+   * - Spare cells
+     - 51 islands, 717 cells, 96 core and 9 fabric spare flops: the fabric register
+       region holds three islands, which carry three flops each
+   * - Outline and pins
+     - Release 2.0's die, core, floorplan and pin shapes, as in releases 2.1 and 2.2
+   * - Reset
+     - The reset-to-output paths are bounded in layout, and ``make reset-output-timing``
+       times both sides of each reset at SS and FF
+   * - Sign-off
+     - SIGNOFF PASS of ``signoff/ldpc_decoder_ready_fast.toml`` in run
+       ready_fast_signoff_1, 31 checks with the record compared and three faults planted,
+       with the project's own checks passing on the same layout. Not yet run with
+       ``--release`` or by a whole ``make signoff``, so not released
+   * - Committed views
+     - ``views/2.3/ldpc_decoder.lef``, ``views/2.3/ldpc_decoder.slow.lib`` and
+       ``views/2.3/ldpc_decoder.fast.lib``, checked by its sign-off
+   * - Built views
+     - ``make views BUILD_DIR=build/ready_fast/layout``, into
+       ``build/ready_fast/layout/views/``
+   * - Sources that sign it off
+     - Release 2.2's, with ``ready/`` and ``ready_fast/design.json``
+
+Known limits of release 2.3, beside those of release 2.2 that its function keeps:
+
+- The setup margin at SS is 5.2 ps, on the ``sd_last`` input into the loader's beat
+  registers, against 13.7 ps in release 2.2. Worst hold at FF is +5.3 ps, in the
+  decision store's shift registers.
+- The clock tree and placement are new, so a top closed against release 2.2 must be timed
+  again with release 2.3's views, and a metal-only change uses release 2.3's islands.
+- A master must not address the block before the third rising edge of fab_clk after
+  fab_rst_n rises (the fourth, for a release out of step), and a LIMIT or TABLE write in
+  the first address phase taken gets ERROR (interface, section Resets).
+- Sign-off's DRC ran on its default draw only.
+
+Release 1.2
+===========
+
+Release 1.2 has release 1.1's function with one column unit at 943 ps and the AHB port
+ready with OKAY through a fabric reset, as AMBA AHB-Lite, section Reset, asks (design
+review, rows H1 to H7). It is laid out again from its own synthesis in release 1.0's
+outline and pins, and it takes release 1.1's place in a chip, with its own views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Configuration
+     - Release 1.1's copy of the sources with ``ready/rtl.patch`` and ``ready/tb.patch``,
+       synthesized and laid out at 943 ps. 2,304 core cycles an iteration
+   * - Outline and pins
+     - Release 1.0's die (205.956 x 147.690 um) and core, the pins placed from release
+       1.1's hand-off LEF. The rows below the channel pair are kept free, as in release 2.0
+   * - Reset
+     - The reset-to-output paths are bounded in layout, and ``make reset-output-timing``
+       times both sides of each reset at SS and FF
+   * - Sign-off
+     - SIGNOFF PASS of ``signoff/ldpc_decoder_ready.toml`` with ``--record`` in run
+       ready_signoff_1, three faults planted, with the project's own checks passing on the
+       same layout. Not yet run with ``--release`` or by a whole ``make signoff``, so not
+       released
+   * - Committed views
+     - ``views/1.2/ldpc_decoder.lef``, ``views/1.2/ldpc_decoder.slow.lib`` and
+       ``views/1.2/ldpc_decoder.fast.lib``, checked by its sign-off
+   * - Built views
+     - ``make views BUILD_DIR=build/ready/layout``, into ``build/ready/layout/views/``
+   * - Sources that sign it off
+     - Release 1.1's, with ``ready/``, ``flow/ready_settings.tcl``,
+       ``flow/reset_bounds.tcl`` and ``flow/release_views.tcl``
+
+Known limits of release 1.2, beside those of release 1.1 that its function keeps:
+
+- Worst hold at FF is +3.2 ps in mode shift and +4.2 ps in mode func, and the setup
+  margin at SS is 51.8 ps.
+- The clock tree and placement are new, so a top closed against release 1.1 must be timed
+  again with release 1.2's views.
+- A master must not address the block before the third rising edge of fab_clk after
+  fab_rst_n rises (the fourth, for a release out of step), and a LIMIT or TABLE write in
+  the first address phase taken gets ERROR (interface, section Resets). The bench
+  releases the reset in step only.
+- Sign-off's DRC ran on its default draw only.
+
 Release 2.2
 ===========
 

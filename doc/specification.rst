@@ -1846,3 +1846,30 @@ edge of the reset on. The bench releases fab_rst_n in step,
 so it does not show the fourth edge of a release out of step, which follows from the
 synchronizer.
 
+Figures
+-------
+
+===============================  ==========================  ==========================
+Figure                           Release 1.2                 Release 2.3
+===============================  ==========================  ==========================
+iteration_cycles                 2,304                       1,152, 959.6 ns
+setup, func SS / TT / FF         +51.8 / +224.5 / +287.0 ps  +5.2 / +122.6 / +179.5 ps
+hold, FF, mode shift / func      +3.2 / +4.2 ps              +5.3 / +5.3 ps
+reset to output, SS              301.7 ps (sd_ready),        261.5 ps (dec_valid),
+                                 bound 488 ps                bound 378 ps
+reset assertion, early side, FF  +34.3 ps core, +24.5 ps     +18.6 ps core, +28.4 ps
+                                 fabric                      fabric
+power (estimate)                 94.2 mW                     118.8 mW
+static IR drop, VDD (estimate)   0.78%                       1.00%
+cell area, utilization           11,089 um2, 53.2%           13,410 um2, 53.2%
+congestion, network region       0.62%, no overflow          0.77%, no overflow
+SLVT cells                       none                        none
+Run                              ready_signoff_1             ready_fast_signoff_1
+===============================  ==========================  ==========================
+
+Release 1.2 keeps the rows below the channel pair free, as release 2.0 does, because its
+first layout with the mend placed the column unit under the channel macros and read 1.24%
+in the network region (run ready_layouts). Release 2.3's fabric register region holds
+three spare islands, so each carries three flops. The SRAM paths, power and IR drop are
+estimates, as in the releases before.
+

@@ -73,3 +73,4 @@ ready_2_3_first,finish (router),13.1,,,6.5,0,,,,0.0,ready_layouts.rst
 ready_2_3_error_term,finish (router),19.9,,,5.1,0,,,,0.0,ready_layouts.rst
 ready_2_3_fabric_flops,finish (router),9.5,,,5.3,0,,,,0.0,ready_layouts.rst
 ready_signoff_1,full sign-off,51.8,0.0,,3.2,0,0,11089,53.6,0.0,ready_signoff_1.rst
+ready_fast_signoff_1,full sign-off,5.2,0.0,,5.3,0,0,13410,53.2,0.0,ready_fast_signoff_1.rst
