@@ -70,7 +70,8 @@ READY_FAST_LAYOUT := build/ready_fast/layout
 ifeq ($(BUILD_DIR),$(READY_FAST_LAYOUT))
 DERIVATIVE ?= ready_fast
 endif
-ifneq ($(filter spare ready_fast,$(DERIVATIVE)),)
+SPARE_DERIVATIVES := spare ready_fast
+ifneq ($(filter $(SPARE_DERIVATIVES),$(DERIVATIVE)),)
 FLOW_SETTINGS := flow/dual_settings.tcl flow/fast_settings.tcl flow/spare_settings.tcl flow/reset_bounds.tcl
 NETLIST := build/fast/synth/$(TOP).v
 SYNTH_DIR := build/fast/synth
@@ -114,8 +115,7 @@ SIGNOFF_CONFIG := ldpc_decoder_ready_fast
 COMMITTED_VIEWS := views/2.3
 PORT_TIMING_DOC := doc/port_timing_2.3.rst
 endif
-# the layouts with spare islands, and those whose reset inputs are timed on both sides by the reset check
-SPARE_DERIVATIVES := spare ready_fast
+# the layouts whose reset inputs are timed on both sides by the reset check
 RESET_TIMED := spare ready ready_fast
 READY_IN_RESET := ready ready_fast
 # the metal-only trial on a copy of release 2.2's final layout, which is not released
