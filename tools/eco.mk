@@ -1,6 +1,7 @@
 # registers whose next state differs between the release netlist and the patched one
 # the release netlist gets the new registers, held low, so that the checker pairs every register by name, and its
-# only accepted verdict is exit 2 with the differing points listed and none undecided (tools/eco_changed.py)
+# only accepted verdict is exit 2 with the differing points listed in the verdict and none undecided
+# (tools/eco_changed.py, tested by tools/test_eco_changed.py)
 ECO_DIFF_DIR = $(realpath build)/eco/changed
 
 $(ECO_DIR)/changed_registers.txt: $(NETLIST) $(ECO_NETLIST) scripts/eco_golden.py tools/eco_changed.py tools/eco_diff.yaml

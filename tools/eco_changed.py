@@ -2,8 +2,15 @@
 """List the registers whose next state differs between the release and the patched netlist.
 
 Reads the report of an eqcheck run with registers paired by name and search: points. The only
-accepted outcome is exit 2 with the single reason points-left, every differing point a register's
-data pin paired by the same name, and no point left undecided. Anything else fails.
+accepted outcome is exit 2 with the single reason points-left, no point left undecided, and the
+reason's own list of points complete, each one a 'differs' entry for a register's data pin paired
+by its own name. Anything else fails.
+
+The registers are taken from the verdict's list, not from the report's diagnosis. On a large
+design the diagnosis looks only at points near the first difference, and on this design its
+listing is not repeatable: the same job on the same netlists listed all 163 points on one run and
+129 on others, with the rest left unchecked. Where the diagnosis lists a point, that point must
+also stand in the verdict's list.
 """
 import argparse
 import json
@@ -39,36 +46,55 @@ def main():
     codes = [reason.get("code") for reason in reasons]
     if codes != ["points-left"]:
         fail(f"reasons {codes}, where only points-left is accepted")
-    match = re.search(r"(\d+) compare points seem to differ and (\d+) are not decided", reasons[0].get("detail", ""))
+    reason = reasons[0]
+    match = re.fullmatch(r"under the pairs that names give, (\d+) compare points seem to differ and (\d+) are not decided",
+                         reason.get("detail", ""))
     if not match:
-        fail(f"unparsed reason: {reasons[0].get('detail')!r}")
+        fail(f"unparsed reason: {reason.get('detail')!r}")
     differ, undecided = int(match.group(1)), int(match.group(2))
-
-    diagnosis = report.get("diagnosis")
-    if not isinstance(diagnosis, dict) or "failing" not in diagnosis:
-        fail("the report has no diagnosis with failing points")
-    failing = diagnosis["failing"]
-    if undecided or diagnosis.get("undecided") != 0:
+    if undecided:
         fail(f"{undecided} points are not decided")
-    if differ == 0 or diagnosis.get("failing_found") != differ or len(failing) != differ:
-        fail(f"{differ} points differ, the diagnosis found {diagnosis.get('failing_found')} and lists {len(failing)}")
+    if differ == 0:
+        fail("no point differs")
     if report.get("comparison", {}).get("differences_truncated"):
         fail("the list of differences is truncated")
 
+    objects = reason.get("objects")
+    if not isinstance(objects, list):
+        fail("the reason lists no points")
+    if reason.get("objects_count") != differ or len(objects) != differ:
+        fail(f"{differ} points differ, the reason counts {reason.get('objects_count')} and lists {len(objects)}")
+
     registers = []
-    for point in failing:
-        golden, candidate = point.get("golden", ""), point.get("candidate", "")
-        if golden != candidate:
-            fail(f"point {golden} is paired with {candidate}, not by its own name")
-        if not golden.endswith(":data"):
-            fail(f"point {golden} is not a register's data pin")
-        registers.append(golden[: -len(":data")])
+    points = set()
+    for entry in objects:
+        found = re.fullmatch(r"differs (\S+)", entry) if isinstance(entry, str) else None
+        if not found:
+            fail(f"unparsed point: {entry!r}")
+        point = found.group(1)
+        if not point.endswith(":data"):
+            fail(f"point {point} is not a register's data pin")
+        points.add(point)
+        registers.append(point[: -len(":data")])
     if len(set(registers)) != len(registers):
         fail("a register is listed twice")
 
+    # the diagnosis is partial, but a point that it shows to differ must be one of the verdict's
+    diagnosis = report.get("diagnosis")
+    confirmed = 0
+    if isinstance(diagnosis, dict):
+        for point in diagnosis.get("failing") or []:
+            golden, candidate = point.get("golden", ""), point.get("candidate", "")
+            if golden != candidate:
+                fail(f"the diagnosis pairs point {golden} with {candidate}, not by its own name")
+            if golden not in points:
+                fail(f"the diagnosis shows point {golden} to differ, which the verdict does not list")
+            confirmed += 1
+
     with open(args.output, "w") as file:
         file.write("\n".join(sorted(registers)) + "\n")
-    print(f"eco_changed: {len(registers)} registers differ, listed in {args.output}")
+    print(f"eco_changed: {len(registers)} registers differ, listed in {args.output} "
+          f"({confirmed} of them with a difference shown by the diagnosis)")
 
 
 if __name__ == "__main__":
