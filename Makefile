@@ -431,6 +431,7 @@ model-test:
 
 unit-test:
 	sh tests/unit/run.sh
+	python3 -m unittest discover -s tools -p 'test_*.py'
 
 bench-check:
 	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out build/signoff_ci
