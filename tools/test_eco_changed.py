@@ -40,7 +40,10 @@ class EcoChanged(unittest.TestCase):
                 file.write(f"{code}\n")
             result = subprocess.run([sys.executable, SCRIPT, report_path, code_path, out_path],
                                     capture_output=True, text=True)
-            listed = open(out_path).read().split() if os.path.exists(out_path) else None
+            listed = None
+            if os.path.exists(out_path):
+                with open(out_path) as file:
+                    listed = file.read().split()
             return result, listed
 
     def refused(self, report, says, code=2):
