@@ -6,11 +6,10 @@ accepted outcome is exit 2 with the single reason points-left, no point left und
 reason's own list of points complete, each one a 'differs' entry for a register's data pin paired
 by its own name. Anything else fails.
 
-The registers are taken from the verdict's list, not from the report's diagnosis. On a large
-design the diagnosis looks only at points near the first difference, and on this design its
-listing is not repeatable: the same job on the same netlists listed all 163 points on one run and
-129 on others, with the rest left unchecked. Where the diagnosis lists a point, that point must
-also stand in the verdict's list.
+The registers are taken from the verdict's list, not from the report's diagnosis: on a design
+of this size the diagnosis looks only at points near the first difference, and need not list
+every point that differs. Where the diagnosis lists a point, that point must also stand in the
+verdict's list.
 """
 import argparse
 import json
