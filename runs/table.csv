@@ -74,3 +74,10 @@ ready_2_3_error_term,finish (router),19.9,,,5.1,0,,,,0.0,ready_layouts.rst
 ready_2_3_fabric_flops,finish (router),9.5,,,5.3,0,,,,0.0,ready_layouts.rst
 ready_signoff_1,full sign-off,51.8,0.0,,3.2,0,0,11089,53.6,0.0,ready_signoff_1.rst
 ready_fast_signoff_1,full sign-off,5.2,0.0,,5.3,0,0,13410,53.2,0.0,ready_fast_signoff_1.rst
+clean_signoff_1,full sign-off 1.0,43.7,0.0,,3.9,0,0,11190,,0.0,clean_signoff_1.rst
+clean_signoff_1,full sign-off 1.1,43.7,0.0,,2.7,0,0,11232,,0.0,clean_signoff_1.rst
+clean_signoff_1,full sign-off 2.0,37.2,0.0,,5.2,0,0,13251,,0.0,clean_signoff_1.rst
+clean_signoff_1,full sign-off 2.1,21.9,0.0,,3.5,0,0,13311,,0.0,clean_signoff_1.rst
+clean_signoff_1,full sign-off 2.2,13.7,0.0,,4.4,0,0,13445,,0.0,clean_signoff_1.rst
+clean_signoff_1,full sign-off 1.2,51.8,0.0,,3.2,0,0,11089,,0.0,clean_signoff_1.rst
+clean_signoff_1,full sign-off 2.3,5.2,0.0,,5.3,0,0,13410,,0.0,clean_signoff_1.rst
