@@ -32,8 +32,9 @@ with its own views.
    * - Sign-off
      - SIGNOFF PASS of ``signoff/ldpc_decoder_ready_fast.toml`` in run
        ready_fast_signoff_1, 31 checks with the record compared and three faults planted,
-       with the project's own checks passing on the same layout. Not yet run with
-       ``--release`` or by a whole ``make signoff``, so not released
+       with the project's own checks passing on the same layout. The steps of ``make
+       signoff`` passed again from a clean checkout (run clean_signoff_1). Not yet run
+       with ``--release``, so not released
    * - Committed views
      - ``views/2.3/ldpc_decoder.lef``, ``views/2.3/ldpc_decoder.slow.lib`` and
        ``views/2.3/ldpc_decoder.fast.lib``, checked by its sign-off
@@ -81,8 +82,8 @@ outline and pins, and it takes release 1.1's place in a chip, with its own views
    * - Sign-off
      - SIGNOFF PASS of ``signoff/ldpc_decoder_ready.toml`` with ``--record`` in run
        ready_signoff_1, three faults planted, with the project's own checks passing on the
-       same layout. Not yet run with ``--release`` or by a whole ``make signoff``, so not
-       released
+       same layout. The steps of ``make signoff`` passed again from a clean checkout (run
+       clean_signoff_1). Not yet run with ``--release``, so not released
    * - Committed views
      - ``views/1.2/ldpc_decoder.lef``, ``views/1.2/ldpc_decoder.slow.lib`` and
        ``views/1.2/ldpc_decoder.fast.lib``, checked by its sign-off
@@ -339,10 +340,11 @@ Known limits of release 2.0, beside those of release 1.1:
   hold for one unit only. Survivor 96 of release 1.0 is visible at two units and caught
   by the workload run there. Mutant draws with seeds 2 to 4 left survivors 7, 8, 11 and
   110 unanswered (run dual_bench).
-- The equivalence checker's diagnosis of the ECO's changed registers left points
-  undecided once on a loaded machine, where the same job gave all 163 on a quiet one
-  (run release_2_0). The ECO's stage refuses such a run, so a release run needs the
-  machine to itself.
+- At the release commit, the ECO's changed-register step also requires the equivalence
+  checker's diagnosis to list every differing point, and the diagnosis can list fewer
+  (129 of 163 in every run of clean_signoff_1, all 163 in run release_1_1), which stops
+  ``make signoff`` at release 1.1. From commit 34dff22 the step takes the registers from
+  the checker's verdict, which lists all 163.
 - The locked files do not hold the patches and design files that make release 2.0, and
   its outline is held by the project's layout targets check, not by a locked limit
   (design review, rows D6 and D7).
