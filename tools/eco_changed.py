@@ -64,7 +64,6 @@ def main():
     if reason.get("objects_count") != differ or len(objects) != differ:
         fail(f"{differ} points differ, the reason counts {reason.get('objects_count')} and lists {len(objects)}")
 
-    registers = []
     points = set()
     for entry in objects:
         found = re.fullmatch(r"differs (\S+)", entry) if isinstance(entry, str) else None
@@ -73,10 +72,10 @@ def main():
         point = found.group(1)
         if not point.endswith(":data"):
             fail(f"point {point} is not a register's data pin")
+        if point in points:
+            fail("a register is listed twice")
         points.add(point)
-        registers.append(point[: -len(":data")])
-    if len(set(registers)) != len(registers):
-        fail("a register is listed twice")
+    registers = [point[: -len(":data")] for point in points]
 
     # the diagnosis is partial, but a point that it shows to differ must be one of the verdict's
     diagnosis = report.get("diagnosis")
