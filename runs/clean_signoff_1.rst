@@ -42,7 +42,7 @@ The levels
 Each level ran as its own ``make signoff-layout BUILD_DIR=...``, the command that
 ``make signoff`` runs, followed by its DEF check where ``make signoff`` has one. Release
 2.3 started first, at commit 898ba1a, and the layouts of releases 2.0, 2.1, 2.2 and 1.2
-were built at that commit too. The clone then moved to commit 5440673, which adds the
+were built while the clone was at 898ba1a or 5440673. The clone moved to commit 5440673, which adds the
 step's new script and its test, before release 1.0's sign-off and the ECO, and to commit
 7088e34, which changes only the script's comments and its test, before release 2.2's
 sign-off and during those of releases 2.1 and 1.2. None of these changes is an input of
